@@ -1,0 +1,533 @@
+Fulmar-MUDL specification
+=========================
+
+Fulmar-MUDL takes group-addressed MSDUs from the TX DMA, stores each payload
+once, and turns it into one unicast copy for every associated station of the
+group. Copies wait in sixteen per-user queues. When the PHY asks for a PPDU,
+the RU allocator packs the head copy of every queue that has one into a single
+160 MHz OFDMA plan, and the assembler then streams each user's words to the
+PHY on request. A completion for each MSDU goes back to the DMA once its last
+copy has left.
+
+The block is one flat level, ``fulmar_mudl``, on ``core_clk`` at 850 MHz with
+a register port on ``reg_clk``. Revision B is a second configuration,
+``fulmar_mudl_revb``, that adds multiple-RU units to the allocator and keeps
+every port.
+
+Sizes
+-----
+
+=================================  =========================================
+item                               size
+=================================  =========================================
+user slots (queues)                16
+stations                           256
+groups                             64
+MSDU slots                         32
+payload buffer                     16 KB: 1024 lines of 16 bytes, 4 banks
+pages                              64 pages of 256 bytes (16 lines)
+MSDU length                        1 to 2304 bytes (at most 9 pages)
+queue                              64 words, 32 copies of two words
+occupancy limit                    0 to 32 copies per user
+staging                            4 lines (8 words) per user
+length evaluators                  ``LENGTH_EVALUATORS`` in ``fm_pkg``, 4
+=================================  =========================================
+
+``LENGTH_EVALUATORS`` may be set from 2 to 4. Only the evaluation issue
+stage scales with it, and the other stages of a plan take 25 cycles, so five
+or more evaluators would miss the scaled latency bound of
+``floor(160 / LENGTH_EVALUATORS)`` cycles (five take 35 cycles against 32,
+eight take 31 against 20). A larger count needs shorter fixed stages first.
+
+Memories
+--------
+
+======================  ==========  ====================  ====================
+memory                  macro       word                  owner
+======================  ==========  ====================  ====================
+payload bank 0 to 3     256x128     one 16-byte line      payload buffer
+group bitmap            64x256      one group             replicator
+station table           256x64      one station           replicator
+sequence table          256x32      one station           replicator
+user queue 0 to 15      64x64       one descriptor word   user queues
+======================  ==========  ====================  ====================
+
+Every memory is behind a wrapper (``fm_sram_payload``, ``fm_sram_bitmap``,
+``fm_sram_station``, ``fm_sram_sequence``, ``fm_sram_queue``). Read data
+appear in the cycle after the access. The macros have typical timing views
+only, so every timing figure that rests on them is an estimate. The tables
+are not cleared by a reset. Software loads them after power-up.
+
+Data flow
+---------
+
+Ingress
+~~~~~~~
+
+A beat is taken when ``dma_tvalid`` and ``dma_tready`` are both 1. The first
+beat after a reset, and the first beat after a beat with ``dma_tlast``, starts
+an MSDU. Group and AC are taken from the first beat. ``dma_tkeep`` is read on
+the last beat only, where it must be a run of ones from bit 0. The MSDU length
+is 32 bytes for every beat but the last plus the number of ones in the last
+beat's ``dma_tkeep``. Byte ``i`` of a beat is ``dma_tdata[8i+7:8i]``.
+
+Each MSDU takes an MSDU slot and an acceptance number at its first beat. Slots
+are handed out in ring order (0, 1, ..., 31, 0, ...) and come back in the same
+order, when their completions leave. The acceptance number is the count of
+MSDUs started since the last core reset, modulo 256, so the first MSDU after a
+reset gets 0.
+
+Space is handed out in pages. Each MSDU starts on a page boundary, and beat
+``k`` of an MSDU (from 0) goes into page ``k div 8`` of the MSDU, lines
+``2(k mod 8)`` and ``2(k mod 8) + 1`` of that page. Page ``p`` holds lines
+``16p`` to ``16p + 15``, and line ``L`` is stored in bank ``L mod 4`` at row
+``L div 4``, so one beat fills two banks and consecutive beats alternate
+between the bank pairs 0-1 and 2-3. A page chain (64 entries of 6 bits)
+links the pages of an MSDU.
+
+``dma_tready`` is 0 while:
+
+- the next beat starts an MSDU and all 32 slots are in use,
+- the next beat starts a page and no page is free,
+- the write of the previous beat is still waiting for its banks,
+- the core reset is in effect.
+
+An MSDU longer than 2304 bytes is oversize. Its beats are taken up to its last
+beat as usual, nothing past 2304 bytes is written, its pages are freed, it is
+not replicated, and its completion carries the error bit with sent and
+deferred counts of 0.
+
+Replication
+~~~~~~~~~~~
+
+Once the last beat of an MSDU has been written, the MSDU is replicated.
+MSDUs are replicated one at a time in acceptance order. The replicator reads
+the group's bitmap and visits its members in ascending station order, one
+member every two cycles. Stations that are not members cost no time. For a
+member ``s`` it reads the station entry (receiver address, user slot ``u``,
+MCS) and the sequence entry (next sequence number ``n``, deferred count
+``d``), and decides:
+
+- **admit** when the occupancy of ``u`` is below the limit of ``u``. The copy
+  is enqueued to queue ``u``, the occupancy of ``u`` rises by one in the same
+  cycle, and the sequence entry becomes ``(d, n + 1 mod 4096)``.
+- **defer** otherwise. No copy is made. The user's deferred counter, the
+  block's deferred counter and the MSDU's deferred count rise by one, and the
+  sequence entry becomes ``(d + 1 mod 2^20, n)``.
+
+The sequence entry is written back in the second cycle of the member's slot,
+so the next member's read always sees it. Occupancy counts copies that have
+been admitted and not yet released. A release lowers the occupancy one cycle
+after the assembler reports it, so a copy can be deferred one cycle early but
+a queue never holds more copies than its limit.
+
+A register access to the station or sequence table takes the next member slot
+of a walk, so it waits at most four cycles.
+
+Reference counts
+~~~~~~~~~~~~~~~~
+
+Every MSDU has a reference count. It is set to 1, the walk's own reference,
+when the MSDU is handed to the replicator. Each admitted copy adds one, the
+end of the walk takes one away, and each copy's release takes one away. The
+MSDU is done when the count reaches zero, on whichever of these events takes
+it there. Its pages then return to the free list, and its completion can
+leave. A walk over an empty group, or one in which every copy is deferred,
+still ends, so such an MSDU is done as soon as its walk ends.
+
+Descriptors
+~~~~~~~~~~~
+
+A copy is two words in its user's queue, the header word first.
+
+==================  =========  ============================================
+word                bits       field
+==================  =========  ============================================
+header              47:0       receiver address, from the station entry
+header              59:48      sequence number
+header              61:60      AC
+header              63:62      0
+pointer             4:0        MSDU slot
+pointer             10:5       first page
+pointer             22:11      MSDU length in bytes
+pointer             30:23      station index
+pointer             34:31      MCS, from the station entry
+pointer             63:35      0
+==================  =========  ============================================
+
+Each queue has a write pointer, a plan pointer and a release pointer, each
+seven bits so that a full queue is told from an empty one. Copies between the
+plan and write pointers are unplanned, and those between the release and plan
+pointers are planned and not yet released.
+
+RU allocation
+~~~~~~~~~~~~~
+
+The allocator serves ``phy_plan_req``. Every cycle in which it is 1 is one
+request. A request that arrives while the allocator is idle starts a plan at
+once. A request that arrives while a plan is in flight is held and starts the
+next plan in the cycle after the current plan's last beat. Requests that
+arrive while one is already held are merged with it and answered once.
+
+A plan starts with a snapshot of the unplanned head copy of every queue that
+has one. These ``n`` users are the plan, and their plan pointers move past the
+copy at once, so the assembler can start staging them. With ``n = 0`` the
+answer is a single beat marked last with no user valid.
+
+**Base size.** The plan starts from the largest RU size of which ``n`` fit in
+160 MHz. The 160 MHz RU tree is used at five sizes, each numbered from the
+lowest frequency:
+
+==============  ===========  ================  ======================
+size            data tones   positions         code in ``phy_plan_ru``
+==============  ===========  ================  ======================
+RU106           102          16                0
+RU242           234          8                 1
+RU484           468          4                 2
+RU996           980          2                 3
+2xRU996         1960         1                 4
+==============  ===========  ================  ======================
+
+The RU at size ``z`` and position ``p`` covers positions ``2p`` and ``2p + 1``
+at size ``z - 1``. Revision B adds code 5 (RU484+RU242, 702 tones) and code 6
+(RU996+RU484, 1448 tones), so the port carries them from revision A on.
+
+============  ===========  ===================  ===================
+users ``n``   base size    base positions C     free positions f
+============  ===========  ===================  ===================
+1             2xRU996      1                    0
+2             RU996        2                    0
+3 to 4        RU484        4                    4 - n
+5 to 8        RU242        8                    8 - n
+9 to 16       RU106        16                   16 - n
+============  ===========  ===================  ===================
+
+**Symbol counts.** For user ``u`` at size ``z`` the symbol count is
+
+``S(u, z) = ceil((8 * (length_u + 8) + 16) / N_DBPS(z, MCS_u))``
+
+with 8 bytes for the header word and 16 bits for the service field, and
+``N_DBPS(z, m) = floor(N_SD(z) * N_BPSCS(m) * R(m))`` for one spatial stream.
+
+=====  ==========  =====  =====  ==========  =====
+MCS    N_BPSCS     R      MCS    N_BPSCS     R
+=====  ==========  =====  =====  ==========  =====
+0      1           1/2    7      6           5/6
+1      2           1/2    8      8           3/4
+2      2           3/4    9      8           5/6
+3      4           1/2    10     10          3/4
+4      4           3/4    11     10          5/6
+5      6           2/3    12     12          3/4
+6      6           3/4    13     12          5/6
+=====  ==========  =====  =====  ==========  =====
+
+MCS 14 and 15 are reserved and use the rates of MCS 0. For example, a
+1500-byte MSDU at MCS 7 on RU106 needs ``ceil(12080 / 510) = 24`` symbols.
+The longest possible plan, 2304 bytes at MCS 0 on RU106, needs 363 symbols,
+so ``phy_plan_symbols`` is 9 bits wide.
+
+**Candidate sizes.** Every user of a plan is evaluated at its base size
+``L`` and at the next two sizes up, ``L + 1`` and ``L + 2``, where they exist
+(2xRU996 is the largest). That is at most three evaluations a user and 48 for
+a 16-user plan. Sizes above what ``f`` allows are evaluated but never chosen.
+
+**Fit.** All users start at the base size. The fit then runs exactly two
+passes. In each pass the longest user, the one with the largest ``S`` at its
+current size (the lowest user slot on a tie), grows one size if the free base
+positions allow it: growing from size ``z`` to ``z + 1`` takes ``2^(z - L)``
+more base positions, and ``f`` falls by that much. Otherwise the pass changes
+nothing. A user can therefore grow twice (it needs ``f >= 3``), or two users
+once each (``f >= 2``).
+
+**Positions.** Users are laid out from the lowest frequency, largest size
+first, and in ascending user slot within a size. Because every size is a power
+of two of base positions and sizes decrease along the layout, every user lands
+on an aligned position of its own size, and the plan is a legal tiling of the
+RU tree. A user that starts at base offset ``o`` (counted in base positions)
+and ends at size ``z`` gets position ``(o * 2^L) / 2^z``, with sizes counted
+as the codes above.
+
+**Padding.** Every user is padded to the longest symbol count after the fit,
+and that count is sent on every beat as ``phy_plan_symbols``.
+
+Example: nine users, all with 1500 bytes at MCS 7 except user 3 with 2304
+bytes at MCS 0. The base size is RU106 with ``f = 7``. Users other than 3
+need ``ceil(12080 / 510) = 24`` symbols. Pass one finds user 3 longest
+(``ceil(18512 / 51) = 363``) and grows it to RU242 (159 symbols, ``f = 6``).
+Pass two finds it longest again and grows it to RU484 (80 symbols, ``f =
+4``). User 3 then holds RU484 position 0, users 0, 1, 2 and 4 to 8 hold RU106
+positions 4 to 11, and every user is padded to 80 symbols.
+
+**Records.** The answer is ``ceil(n / 2)`` beats (one for ``n = 0``), sent on
+consecutive cycles with ``phy_plan_valid``. Each beat carries two users, lane
+0 and lane 1, in ascending user slot order, so the first beat carries the two
+lowest planned slots. ``phy_plan_user_valid[i]`` marks a used lane, and the
+last beat is marked by ``phy_plan_last``. Lane ``i`` fields are
+``phy_plan_user[4i+3:4i]``, ``phy_plan_sta[8i+7:8i]``,
+``phy_plan_ru[7i+6:7i]`` (size code in bits 6:4, position in 3:0),
+``phy_plan_mcs[4i+3:4i]`` and ``phy_plan_length[12i+11:12i]`` (the MSDU length
+in bytes). Unused lanes carry zeros.
+
+**Latency.** Plan latency is the number of cycles from the cycle in which
+``phy_plan_req`` is 1 on the pins to the cycle in which the last beat is valid
+on the pins, for a request that finds the allocator idle. It is at most
+``floor(160 / LENGTH_EVALUATORS)`` cycles, 40 at four evaluators. The budget
+at four evaluators is below.
+
+=================================================  ======
+stage                                              cycles
+=================================================  ======
+request register and snapshot                      3
+issue 48 evaluations on 4 evaluators               12
+evaluator pipeline (lookup, multiply, correction)  4
+compare tree                                       2
+two fit passes                                     6
+padding and record format                          2
+eight record beats                                 8
+total                                              37
+=================================================  ======
+
+Assembly
+~~~~~~~~
+
+For every user with a planned copy, the assembler fetches the copy's two
+queue words and stages its payload, four lines (eight words) deep, refilling
+two lines at a time. Payload lines are read from the banks with priority over
+ingress writes on each bank. The chain is followed at each page boundary.
+
+The PHY asks for one word at a time with ``phy_req_valid`` and
+``phy_req_user``, and may ask in every cycle, for any user. A request on the
+pins in cycle ``t`` is answered on the pins in cycle ``t + 4``, with
+``phy_rsp_valid`` and ``phy_rsp_user`` equal to the requested user. Every
+request is answered exactly once, in request order. The answer is the next
+word of the user's oldest planned copy that is not yet released:
+
+- word 0 is the header word, and words 1 to ``ceil(length / 8)`` carry the
+  payload, bytes ``8(k - 1)`` to ``8k - 1`` in word ``k``, byte ``8(k - 1)``
+  in bits 7:0. Bytes past the MSDU's length in the last word are 0.
+- ``phy_rsp_last`` marks the last word of the copy. The copy is then released:
+  its queue's release pointer moves past it, its user's occupancy falls one
+  cycle later, and its MSDU loses a reference.
+- If the next word is not yet staged, the answer has ``phy_rsp_underrun`` set,
+  ``phy_rsp_last`` clear and data 0, and it uses no word. The PHY repeats its
+  request until it sees ``phy_rsp_last``, also for a PPDU it abandons.
+- If the user has no planned copy, the answer has both ``phy_rsp_underrun``
+  and ``phy_rsp_last`` set and data 0, and nothing changes.
+
+The PHY takes the byte count from the plan record's ``phy_plan_length``. For
+example, a 64-byte MSDU has nine words, the header and eight payload words.
+The assembler sustains one word per cycle on the PHY port, whatever the order
+of the requests, as long as the requested users have planned copies.
+
+Completions
+~~~~~~~~~~~
+
+A completion leaves on ``cpl_valid`` and ``cpl_ready`` for every MSDU,
+oversize ones included, in acceptance order. The completion of an MSDU waits
+until the MSDU is done and every earlier completion has left. Its slot is
+free once the completion has been taken.
+
+=======  ==============================================================
+bits     field
+=======  ==============================================================
+7:0      acceptance number
+16:8     sent: copies admitted
+25:17    deferred: copies deferred
+26       error: the MSDU was oversize and was dropped
+31:27    0
+=======  ==============================================================
+
+Register port
+-------------
+
+The register port is a four-phase request and acknowledge handshake on
+``reg_clk``. The host raises ``reg_req`` with ``reg_we``, ``reg_addr`` and
+``reg_wdata`` stable, and holds them until ``reg_ack`` rises. For a read,
+``reg_rdata`` is valid while ``reg_ack`` is 1 (0 for a write). The host then
+lowers ``reg_req``, the block lowers ``reg_ack``, and the host may start the
+next access once ``reg_ack`` is 0. Addresses count 32-bit registers.
+
+=============  ==========  ====  ==================================================
+address        name        type  content
+=============  ==========  ====  ==================================================
+0x000          ID          RO    0x464D0A01
+0x001          SCRATCH     RW    32 bits, for the host's own use
+0x002          STATUS      RO    free pages in 6:0, free MSDU slots in 13:8
+0x003          ACCEPTED    RO    MSDUs started
+0x004          DROPPED     RO    oversize MSDUs
+0x005          COPIES      RO    copies admitted
+0x006          DEFERRED    RO    copies deferred
+0x007          COMPLETED   RO    completions taken by the DMA
+0x010 + u      LIMIT       RW    occupancy limit of user ``u`` in 5:0, reset 32
+0x020 + u      USER_DEFER  RO    copies deferred for user ``u``
+0x030 + u      OCCUPANCY   RO    occupancy of user ``u`` in 5:0
+0x200 + 2s     STATION_LO  RW    receiver address 31:0 of station ``s``
+0x201 + 2s     STATION_HI  RW    receiver address 47:32 in 15:0, user slot in
+                                 19:16, MCS in 23:20
+0x400 + s      SEQUENCE    RW    next sequence number in 11:0, deferred count in
+                                 31:12
+0x800 + 8g + w BITMAP      RW    stations ``32w`` to ``32w + 31`` of group ``g``,
+                                 station ``32w + i`` in bit ``i``
+=============  ==========  ====  ==================================================
+
+Counters are 32 bits, count from 0 after a core reset and wrap. A limit write
+above 32 is stored as 32. Writes to read-only or unused addresses are
+acknowledged and ignored, and reads of unused addresses return 0. Table reads
+return the table's content at the time of the access.
+
+A station entry is written as two registers, low word first. The low word is
+held, and the write of the high word writes all 64 bits of the entry in one
+member slot, so a walk never sees half an entry. A read of either word reads
+the entry as it stands. A write to a bitmap register reads the group's entry,
+replaces one word and writes it back, between bitmap fetches of the walk.
+
+Clocks and resets
+-----------------
+
+==========  ==========  =======================  ==============================
+clock       period      uncertainty setup, hold  domain
+==========  ==========  =======================  ==============================
+core_clk    1.176 ns    35 ps, 8 ps              all units and the 39 macro
+                                                 clock pins
+reg_clk     10 ns       300 ps, 300 ps           register port front end
+==========  ==========  =======================  ==============================
+
+The clocks are asynchronous. The only crossing is the register port: a request
+level crosses into core_clk and an acknowledge level crosses back, each through
+a two-flop synchronizer, while address, write data and read data sit in
+holding registers that do not change while the handshake is open. The holding
+registers have no reset. The core side copies address and write data when it
+sees the request, and the reg_clk side captures the read data when it sees the
+acknowledge.
+
+Each reset pin is synchronized by two flops in its own domain, on both edges,
+and the synchronized reset is the synchronous reset of every register of that
+domain and the gate of every valid and ready output of that domain. Ports and
+state therefore enter and leave reset on the same clock edge. ``test_mode``
+bypasses the synchronizers.
+
+=====================  =====================================================
+event                  effect
+=====================  =====================================================
+core reset alone       Buffer, queues, plans, MSDU slots, counters and
+                       limits return to their reset state. The tables keep
+                       their contents. MSDUs in flight are lost without
+                       completions, and acceptance numbers restart at 0, so
+                       the DMA can tell which were lost. The next beat taken
+                       starts an MSDU, so the DMA must restart at an MSDU
+                       boundary. A register access waits without ``reg_ack``
+                       until the reset ends. An access whose acknowledge had
+                       already risen completes with its data.
+reg_clk reset alone    The open access is abandoned and ``reg_ack`` is 0.
+                       The core side closes its half of the handshake, and
+                       does not perform an access that it has not started.
+both                   Both of the above.
+=====================  =====================================================
+
+A reset must be held for at least 100 ns. That covers both synchronizers (2
+cycles of ``reg_clk``, 20 ns, and 2 of ``core_clk``), the handshake and the
+four-cycle wait for a table slot. While a reset is in effect, ``dma_tready``,
+``phy_plan_valid``, ``phy_rsp_valid``, ``cpl_valid`` and ``reg_ack`` are 0, and
+requests on the PHY ports are ignored.
+
+Test
+----
+
+Full scan uses 16 chains on core_clk and one on reg_clk, with
+``scan_in[16:0]`` and ``scan_out[16:0]``. Chains are stitched after
+placement, and ``scan_out`` is tied low in the RTL. The reset synchronizers
+stay outside the chains and no chain ends on a synchronizer's first stage.
+In the ``shift`` mode both clocks run at 10 ns and ``scan_en`` and
+``test_mode`` are 1. Clock gates are ``fm_clock_gate`` instances with the test
+enable on ``scan_en``, so every gated group shifts. A gated group that has a
+reset is enabled by its reset too.
+
+Unit interfaces
+---------------
+
+The units talk over the signals of the top level, ``fulmar_mudl``. The rules
+below hold for every unit. Every unit has the synchronous reset ``rst``
+(``core_rst``), which has priority over every other input, and gates each of
+its valid and ready outputs to ports with it (``output = register & ~rst``).
+Outputs to other units come straight from registers unless a rule below says
+otherwise.
+
+Register bus
+~~~~~~~~~~~~
+
+``fm_reg_port`` starts a core-side access with a one-cycle ``cfg_valid`` and
+holds ``cfg_we``, ``cfg_addr`` and ``cfg_wdata`` until the access is
+acknowledged. The unit that ``fm_pkg::register_owner`` names answers with a
+one-cycle ``cfg_ack`` at least one cycle and at most 16 cycles later, with
+``cfg_rdata`` valid in that cycle and 0 in every other cycle. The register
+port answers its own and unused addresses itself.
+
+Payload buffer
+~~~~~~~~~~~~~~
+
+======================  ==============================================================
+signal                  rule
+======================  ==============================================================
+``buf_wr_valid``        from ingress; writes line ``buf_wr_line`` (even) from bits
+                        127:0 of ``buf_wr_data`` and the next line from 255:128
+``buf_wr_ready``        combinational; 1 when no read uses either bank in this cycle.
+                        The write happens in the cycle in which both are 1
+``buf_rd_valid[b]``     from the assembler; reads row ``buf_rd_row[8b+7:8b]`` of
+                        bank ``b``. Reads always have the bank
+``buf_rd_data``         bank ``b``'s line in bits ``128b+127:128b``, valid exactly two
+                        cycles after the read
+======================  ==============================================================
+
+Ingress and replicator
+~~~~~~~~~~~~~~~~~~~~~~
+
+``msdu_valid`` and ``msdu_ready`` hand one MSDU to the replicator, with slot,
+group, AC, length and first page stable while valid. Ingress offers an MSDU
+only after its last beat is in the banks, and offers MSDUs in acceptance
+order. ``copy_admit_valid`` pulses once for each admitted copy with its slot,
+no later than the cycle in which the copy's pointer word is written to its
+queue. ``walk_end_valid`` pulses once per walk, with the slot, sent and
+deferred counts, no earlier than the walk's last ``copy_admit_valid``. Ingress
+accepts an admission, a walk end and a release in the same cycle, on the same
+or on different slots.
+
+Queues
+~~~~~~
+
+``queue_write_valid`` writes a copy as two words to queue ``queue_write_user``,
+the header word in one cycle and the pointer word in the next. The occupancy
+check keeps every queue within 32 copies, so a write is never refused.
+
+``head_valid[u]`` is 1 when queue ``u`` has an unplanned copy whose pointer
+word fields are on ``head_length``, ``head_mcs`` and ``head_sta`` (lane ``u``
+at bits ``12u``, ``4u`` and ``8u``); the fields are stable while it is 1. The
+allocator may pulse ``plan_take[u]`` only while ``head_valid[u]`` is 1. That
+copy is then planned, ``head_valid[u]`` is 0 from the next cycle until the
+next head is loaded, and ``copy_planned[u]`` is 1 from the next cycle.
+
+``copy_planned[u]`` is 1 while user ``u`` has a planned copy that is not yet
+released. The assembler reads the header word (``read_word = 0``) or the
+pointer word (``1``) of that user's oldest such copy with ``read_valid``,
+``read_user`` and ``read_word``; the read is taken in a cycle in which
+``read_ready`` is 1. The queue unit returns the words in request order with
+``data_valid``, ``data_user``, ``data_word`` and ``data`` a fixed number of
+cycles later, at least two. ``release_valid`` pulses once when the last word
+of a copy has been answered, with the copy's user and MSDU slot. The queue's
+release pointer moves past the copy, ``copy_planned`` follows in the next
+cycle, and the assembler reads nothing for that user in the cycle of its
+release.
+
+Page chain
+~~~~~~~~~~
+
+``chain_next`` is the page that follows ``chain_page`` in its MSDU, from
+ingress registers through a combinational select. It is valid for every page
+of an MSDU that is not yet done.
+
+Retirement
+~~~~~~~~~~
+
+``fm_completion`` drives ``retire_slot``, the oldest slot in use, from a
+register. Ingress answers combinationally with ``retire_done`` (the MSDU in
+that slot is done) and the completion fields. ``retire_free`` pulses when the
+completion has been taken, and the slot is free from the next cycle.
