@@ -1,0 +1,3 @@
+# Scan shift mode
+set mode shift
+source constraints/fulmar_mudl.sdc
