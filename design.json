@@ -34,7 +34,8 @@
     "inc": ["tb", "model"],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": ["+test=workload", "+test=plans", "+test=review", "+test=tables", "+test=phy",
+                 "+test=resets +seed=1", "+test=resets +seed=2", "+test=crossing +seed=1", "+test=crossing +seed=2"]
   },
   "spec": "doc/spec.rst",
   "model": "model/fm_model.sv",
