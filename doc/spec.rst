@@ -34,10 +34,12 @@ length evaluators                  ``LENGTH_EVALUATORS`` in ``fm_pkg``, 4
 =================================  =========================================
 
 ``LENGTH_EVALUATORS`` may be set from 2 to 4. Only the evaluation issue
-stage scales with it, and the other stages of a plan take 25 cycles, so five
-or more evaluators would miss the scaled latency bound of
-``floor(160 / LENGTH_EVALUATORS)`` cycles (five take 35 cycles against 32,
-eight take 31 against 20). A larger count needs shorter fixed stages first.
+stage scales with it, and the other stages of a 16-user plan take 23 cycles,
+so five or more evaluators would miss the scaled latency bound of
+``floor(160 / LENGTH_EVALUATORS)`` cycles (five take 33 cycles against 32,
+eight take 29 against 20). A larger count needs shorter fixed stages first.
+The cell count at the first synthesis put the design below the planned size
+at four evaluators, so the count is 4, the largest allowed.
 
 Memories
 --------
@@ -271,8 +273,10 @@ in bytes). Unused lanes carry zeros.
 **Latency.** Plan latency is the number of cycles from the cycle in which
 ``phy_plan_req`` is 1 on the pins to the cycle in which the last beat is valid
 on the pins, for a request that finds the allocator idle. It is at most
-``floor(160 / LENGTH_EVALUATORS)`` cycles, 40 at four evaluators. The budget
-at four evaluators is below.
+``floor(160 / LENGTH_EVALUATORS)`` cycles, 40 at four evaluators. Every
+plan runs the same schedule whatever ``n`` is, and only the number of beats
+depends on ``n``, so the latency is ``ceil(48 / LENGTH_EVALUATORS) + 15 +
+max(1, ceil(n / 2))`` cycles. At four evaluators a 16-user plan takes 35.
 
 =================================================  ======
 stage                                              cycles
@@ -281,11 +285,16 @@ request register and snapshot                      3
 issue 48 evaluations on 4 evaluators               12
 evaluator pipeline (lookup, multiply, correction)  4
 compare tree                                       2
-two fit passes                                     6
-padding and record format                          2
+two fit passes, padding and record format          6
 eight record beats                                 8
-total                                              37
+total                                              35
 =================================================  ======
+
+The compare tree runs three times over one set of registers: twice for the
+fit passes and once more for the padded symbol count. An idle request takes
+its snapshot in the cycle after it is on the pin, and a held request in the
+cycle after the last beat of the plan before it. The record fields are only
+meaningful while ``phy_plan_valid`` is 1.
 
 Assembly
 ~~~~~~~~
@@ -317,7 +326,10 @@ word of the user's oldest planned copy that is not yet released:
 The PHY takes the byte count from the plan record's ``phy_plan_length``. For
 example, a 64-byte MSDU has nine words, the header and eight payload words.
 The assembler sustains one word per cycle on the PHY port, whatever the order
-of the requests, as long as the requested users have planned copies.
+of the requests, as long as every requested user has a planned copy whose
+first words are staged. A user's next copy is fetched only after its current
+one is released, so a PHY that asks one user for two copies back to back sees
+underruns for about 10 to 16 cycles between them.
 
 Completions
 ~~~~~~~~~~~
