@@ -539,7 +539,10 @@ of an MSDU that is not yet done.
 Retirement
 ~~~~~~~~~~
 
-``fm_completion`` drives ``retire_slot``, the oldest slot in use, from a
-register. Ingress answers combinationally with ``retire_done`` (the MSDU in
-that slot is done) and the completion fields. ``retire_free`` pulses when the
-completion has been taken, and the slot is free from the next cycle.
+``fm_completion`` drives ``retire_slot``, the oldest slot whose completion
+has not yet been loaded into its output register, from a register. Ingress
+answers combinationally with ``retire_done`` (the MSDU in that slot is done
+and its pages are being returned) and the completion fields. The slot
+pointer moves on when a completion is loaded, so completions can leave one a
+cycle. ``retire_free`` pulses when a completion has been taken, and ingress
+frees the oldest slot in use from the next cycle.
