@@ -111,6 +111,11 @@ package fm_model;
     return 0;
   endfunction
 
+  // Cycles from an idle request to the last beat, the same schedule for every plan
+  function automatic int plan_latency(int users);
+    return (48 + fm_pkg::LENGTH_EVALUATORS - 1) / fm_pkg::LENGTH_EVALUATORS + 15 + (users > 2 ? (users + 1) / 2 : 1);
+  endfunction
+
   function automatic int word_count(int length);
     return 1 + (length + 7) / 8;
   endfunction
@@ -326,6 +331,7 @@ package fm_model;
     int deferred;
     int outstanding;
     longint last_request;
+    longint first_release;
     longint walk_earliest_start;
     longint walk_earliest_end;
     longint walk_latest_end;
@@ -346,6 +352,7 @@ package fm_model;
       deferred = 0;
       outstanding = 0;
       last_request = 0;
+      first_release = -1;
       completed = 0;
     endfunction
 
@@ -647,6 +654,7 @@ package fm_model;
     bit plan_held;
     bit plan_measured;
     longint plan_start;
+    longint plan_snapshot;
     longint plan_first_beat;
     int plan_beats_seen;
     int plan_lane_user [$];
@@ -664,6 +672,11 @@ package fm_model;
     // PHY answers
     int words_answered;
     int underruns;
+
+    // Evidence that timing-dependent cases happened
+    int overlapped_rewrites;
+    int sequence_found_updated;
+    int sequence_found_unchanged;
 
     register_window window;
 
@@ -692,6 +705,9 @@ package fm_model;
       plans_done = 0;
       words_answered = 0;
       underruns = 0;
+      overlapped_rewrites = 0;
+      sequence_found_updated = 0;
+      sequence_found_unchanged = 0;
       core_reset();
     endfunction
 
@@ -1161,6 +1177,11 @@ package fm_model;
       end else if (address >= REG_SEQUENCE && address < REG_SEQUENCE + STATIONS) begin
         station = address - REG_SEQUENCE;
         if (stations[station].sequence_choices.size() > 0) begin
+          if (int'(value) == stations[station].sequence_choices[0]) begin
+            sequence_found_unchanged++;
+          end else begin
+            sequence_found_updated++;
+          end
           stations[station].sequence_choices.delete();
           stations[station].sequence_entry = int'(value);
           stations[station].sequence_settled = int'(value);
@@ -1424,6 +1445,7 @@ package fm_model;
         plan_busy = 1;
         plan_measured = 1;
         plan_start = now;
+        plan_snapshot = now + 1;
         plan_clear_beats();
       end else begin
         plan_held = 1;
@@ -1526,15 +1548,15 @@ package fm_model;
             fail($sformatf("plan includes user %0d, which has no unplanned copy", u));
             continue;
           end
-          if (head.visit.earliest > plan_first_beat) begin
-            fail($sformatf("plan includes user %0d's %s before its walk can have reached it (cycle %0d)",
-                           u, head.describe(), head.visit.earliest));
+          if (head.visit.earliest > plan_snapshot) begin
+            fail($sformatf("plan with its snapshot in cycle %0d includes user %0d's %s, which its walk cannot have reached before cycle %0d",
+                           plan_snapshot, u, head.describe(), head.visit.earliest));
           end
           expected.add(u, head.station, head.mcs, head.msdu.length);
         end else if (head != null) begin
-          if (head.visit.latest + HEAD_SLACK <= plan_start) begin
-            fail($sformatf("plan requested at cycle %0d leaves out user %0d's %s, admitted by cycle %0d",
-                           plan_start, u, head.describe(), head.visit.latest));
+          if (head.visit.latest + HEAD_SLACK <= plan_snapshot) begin
+            fail($sformatf("plan with its snapshot in cycle %0d leaves out user %0d's %s, admitted by cycle %0d",
+                           plan_snapshot, u, head.describe(), head.visit.latest));
           end
         end
       end
@@ -1580,6 +1602,8 @@ package fm_model;
         end
         if (cycles > LATENCY_SCALE / fm_pkg::LENGTH_EVALUATORS) begin
           fail($sformatf("plan of %0d users took %0d cycles, over the %0d allowed", count, cycles, LATENCY_SCALE / fm_pkg::LENGTH_EVALUATORS));
+        end else if (cycles != plan_latency(count)) begin
+          fail($sformatf("plan of %0d users took %0d cycles, the schedule gives %0d", count, cycles, plan_latency(count)));
         end
       end
 
@@ -1596,6 +1620,7 @@ package fm_model;
         plan_busy = 1;
         plan_measured = 0;
         plan_start = now + 1;
+        plan_snapshot = now + 1;
       end
       plan_clear_beats();
     endfunction
@@ -1650,6 +1675,9 @@ package fm_model;
                          copy.addresses.size() > 1 ? " or another address the station held during its visit" : ""));
         end
         address_order(copy, data[47:0]);
+        if (copy.addresses.size() > 1) begin
+          overlapped_rewrites++;
+        end
       end else begin
         word = copy.payload_word(copy.next_word);
         if (data !== word) begin
@@ -1689,6 +1717,9 @@ package fm_model;
       users[user].release_events.add(arrival);
       copy.msdu.outstanding--;
       copy.msdu.last_request = request_cycle;
+      if (copy.msdu.first_release < 0) begin
+        copy.msdu.first_release = request_cycle;
+      end
       while (users[user].releases.size() > 0) begin
         if (users[user].releases[0].latest >= now - RELEASE_SLACK) begin
           break;

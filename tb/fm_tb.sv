@@ -249,6 +249,13 @@ module fm_tb;
   int repeat_after_underrun = 0;
   bit last_answer_underrun [USERS];
 
+  // What the core resets found in progress
+  int hit_dma = 0;
+  int hit_completion = 0;
+  int hit_plan = 0;
+  int hit_answer = 0;
+  int hit_register = 0;
+
   // Offers made while a reset is in effect, and in the first cycle after it
   bit offer_in_reset = 0;
   bit first_cycle_requests = 0;
@@ -322,6 +329,11 @@ module fm_tb;
       core_reset_active = 1;
       core_reset_start = $realtime;
       core_resets++;
+      hit_dma += dma_tvalid;
+      hit_completion += cpl_was_valid && !cpl_was_taken;
+      hit_plan += model.plan_busy;
+      hit_answer += phy_pending_cycle.size() > 0;
+      hit_register += host_state != HOST_IDLE;
     end
     model.core_reset();
     model.requests_dropped();
@@ -887,6 +899,13 @@ module fm_tb;
     dma_queue.push_back(new_msdu(group, length));
   endtask
 
+  function automatic msdu_record send_kept(int group, int length);
+    msdu_record msdu;
+    msdu = new_msdu(group, length);
+    dma_queue.push_back(msdu);
+    return msdu;
+  endfunction
+
   function automatic int random_length();
     int pick;
     pick = random_below(100);
@@ -1268,6 +1287,7 @@ module fm_tb;
 
   // Plan-review findings on reference counts, deferrals, limits and sequence numbers
   task automatic test_review();
+    msdu_record walked;
     logic [31:0] data;
     int limit_writes [$];
     int limit_reads [$];
@@ -1332,12 +1352,16 @@ module fm_tb;
     phy_mode = PHY_FREE;
     dma_gating = 1;
     dma_gap_percent = 0;
-    send(0, 1);
+    walked = send_kept(0, 1);
     send(4, 300);
     plan_auto = 1;
     wait_walks();
     drain();
     phy_mode = PHY_OFF;
+    if (walked.first_release < 0 || walked.first_release >= walked.walk_earliest_end) begin
+      fail($sformatf("bench: the first copy of the 48-member walk was released in cycle %0d, not before the walk could end (cycle %0d)",
+                     walked.first_release, walked.walk_earliest_end));
+    end
 
     // R1: empty groups and all-deferred MSDUs, more than the pages and slots can hold if any leaked
     for (int i = 0; i < 80; i++) begin
@@ -1354,6 +1378,9 @@ module fm_tb;
       send(3, 1 + random_below(40));
     end
     wait_walks();
+    if (model.users[0].copies.size() != 32) begin
+      fail($sformatf("bench: queue 0 holds %0d copies, not 32", model.users[0].copies.size()));
+    end
     for (int s = 48; s < 52; s++) begin
       reg_check(REG_SEQUENCE + s);
     end
@@ -1436,6 +1463,10 @@ module fm_tb;
       reg_check(REG_SEQUENCE + s);
     end
     check_quiet();
+    report($sformatf("%0d copies were visited while their station was being rewritten", model.overlapped_rewrites));
+    if (model.overlapped_rewrites == 0) begin
+      fail("bench: no station rewrite overlapped a visit");
+    end
   endtask
 
   // PHY requests in any order, underruns and users with nothing planned
@@ -1498,8 +1529,8 @@ module fm_tb;
     check_quiet();
     report($sformatf("%0d answers, %0d underruns, %0d repeated after an underrun, %0d with nothing planned",
                      answers_seen, underruns_seen, repeat_after_underrun, nothing_planned_seen));
-    if (nothing_planned_seen == 0) begin
-      fail("no request for a user with nothing planned was made");
+    if (nothing_planned_seen == 0 || underruns_seen == 0 || repeat_after_underrun == 0) begin
+      fail("bench: the run did not reach underruns, repeated requests and requests with nothing planned");
     end
   endtask
 
@@ -1507,6 +1538,9 @@ module fm_tb;
   task automatic test_resets();
     int kind;
     int mode;
+    int updated;
+    int unchanged;
+    int walks_cut;
     real length;
     logic [31:0] data;
     bit done;
@@ -1523,6 +1557,7 @@ module fm_tb;
     plan_auto = 1;
     offer_in_reset = 1;
     first_cycle_requests = 1;
+    walks_cut = 0;
 
     for (int round = 0; round < 18; round++) begin
       // traffic from a random state
@@ -1546,6 +1581,7 @@ module fm_tb;
           endcase
         end
       join_none
+      cpl_ready_percent = 0;
       wait_cycles(random_below(30));
 
       // asserted between edges with transfers offered
@@ -1577,6 +1613,14 @@ module fm_tb;
         end
         wait_cycles(20 + random_below(30));
         #(0.05 + 0.001 * random_below(int'(core_period * 1000.0) - 100));
+      end else if (mode == 5) begin
+        // with a completion waiting for cpl_ready
+        send(3, 1 + random_below(64));
+        while (!cpl_valid) begin
+          @(posedge core_clk);
+        end
+        wait_cycles(random_below(4));
+        #(0.05 + 0.001 * random_below(int'(core_period * 1000.0) - 100));
       end else begin
         @(posedge core_clk);
         #(0.05 + 0.001 * random_below(int'(core_period * 1000.0) - 100));
@@ -1584,6 +1628,8 @@ module fm_tb;
       fork
         pulse_resets(kind != 1, kind != 0, length);
       join_none
+      wait_cycles(4);
+      cpl_ready_percent = 80;
 
       // while it is in effect: the DMA offers an MSDU whose walk needs no table, and the host an access
       if (kind != 1) begin
@@ -1603,7 +1649,12 @@ module fm_tb;
       while (reg_busy) begin
         @(posedge reg_clk);
       end
+      updated = model.sequence_found_updated;
+      unchanged = model.sequence_found_unchanged;
       recover_tables();
+      if (mode == 3 && kind != 1 && model.sequence_found_updated > updated && model.sequence_found_unchanged > unchanged) begin
+        walks_cut++;
+      end
       report($sformatf("round %0d: %s reset of %0.1f ns, timing %0d", round, kind == 0 ? "core" : (kind == 1 ? "reg_clk" : "both"), length, mode));
     end
     offer_in_reset = 0;
@@ -1611,6 +1662,12 @@ module fm_tb;
     drain();
     check_quiet();
     report($sformatf("%0d core resets, %0d register accesses abandoned", core_resets, reg_abandoned));
+    if (walks_cut == 0) begin
+      fail("bench: no core reset was seen to cut a walk");
+    end
+    report($sformatf("%0d resets cut a walk, as the sequence entries read back show", walks_cut));
+    report($sformatf("core resets found a DMA beat offered %0d times, a completion waiting %0d, a plan in flight %0d, PHY answers due %0d, a register access open %0d",
+                     hit_dma, hit_completion, hit_plan, hit_answer, hit_register));
   endtask
 
   // Each reset alone and both together in each cycle of a register transfer
@@ -1670,8 +1727,8 @@ module fm_tb;
 
   // Watchdog
   initial begin
-    #(2_000_000.0);
-    fail("watchdog: the run did not finish in 2 ms of simulated time");
+    #(400_000.0);
+    fail("watchdog: the run did not finish in 400 us of simulated time");
     finish_fail();
   end
 
