@@ -1009,6 +1009,7 @@ package fm_model;
       int station;
       int group;
       station_state entry;
+      copy_record copy;
       if (address >= REG_LIMIT && address < REG_LIMIT + 16) begin
         if (user_pending(address & 15)) begin
           fail($sformatf("bench: limit of user %0d written while its copies are being admitted", address & 15));
@@ -1034,8 +1035,12 @@ package fm_model;
         entry.mcs = data[23:20];
         entry.address_history.push_back(entry.address);
         foreach (pending_visits[i]) begin
-          if (pending_visits[i].station == station && pending_visits[i].copy != null && entry.loaded) begin
-            pending_visits[i].copy.addresses.push_back(entry.address);
+          copy = pending_visits[i].copy;
+          if (copy == null) begin
+            continue;
+          end
+          if (pending_visits[i].station == station && entry.loaded) begin
+            copy.addresses.push_back(entry.address);
           end
         end
         entry.loaded = 1;
@@ -1095,6 +1100,7 @@ package fm_model;
       int user;
       int value;
       station_state entry;
+      copy_record copy;
       user = address & 15;
       if (address == REG_SCRATCH) begin
         scratch = data;
@@ -1119,9 +1125,13 @@ package fm_model;
           entry.change_end = now;
           if (certain) begin
             foreach (pending_visits[i]) begin
-              if (pending_visits[i].station == station && pending_visits[i].copy != null && pending_visits[i].earliest > now) begin
-                pending_visits[i].copy.addresses.delete();
-                pending_visits[i].copy.addresses.push_back(entry.address);
+              copy = pending_visits[i].copy;
+              if (copy == null) begin
+                continue;
+              end
+              if (pending_visits[i].station == station && pending_visits[i].earliest > now) begin
+                copy.addresses.delete();
+                copy.addresses.push_back(entry.address);
               end
             end
           end else begin

@@ -128,6 +128,46 @@ module fm_tb;
     return value;
   endfunction
 
+  // Inputs for the next cycle, applied a skew after the edge. Flops behind a
+  // clock gate see their clock edge a step after core_clk, and without the
+  // skew they could already see the new inputs.
+  logic next_dma_tvalid = 1'b0;
+  logic [255:0] next_dma_tdata = '0;
+  logic [31:0] next_dma_tkeep = '0;
+  logic next_dma_tlast = 1'b0;
+  logic [5:0] next_dma_tuser_group = '0;
+  logic [1:0] next_dma_tuser_ac = '0;
+  logic next_cpl_ready = 1'b0;
+  logic next_phy_plan_req = 1'b0;
+  logic next_phy_req_valid = 1'b0;
+  logic [3:0] next_phy_req_user = '0;
+  logic next_reg_req = 1'b0;
+  logic next_reg_we = 1'b0;
+  logic [11:0] next_reg_addr = '0;
+  logic [31:0] next_reg_wdata = '0;
+
+  always @(posedge core_clk) begin
+    #(0.2 * core_period);
+    dma_tvalid = next_dma_tvalid;
+    dma_tdata = next_dma_tdata;
+    dma_tkeep = next_dma_tkeep;
+    dma_tlast = next_dma_tlast;
+    dma_tuser_group = next_dma_tuser_group;
+    dma_tuser_ac = next_dma_tuser_ac;
+    cpl_ready = next_cpl_ready;
+    phy_plan_req = next_phy_plan_req;
+    phy_req_valid = next_phy_req_valid;
+    phy_req_user = next_phy_req_user;
+  end
+
+  always @(posedge reg_clk) begin
+    #(0.2 * reg_period);
+    reg_req = next_reg_req;
+    reg_we = next_reg_we;
+    reg_addr = next_reg_addr;
+    reg_wdata = next_reg_wdata;
+  end
+
   // Clocks
   realtime core_edge_time = -1.0;
   realtime reg_edge_time = -1.0;
@@ -531,23 +571,28 @@ module fm_tb;
     end
   endfunction
 
-  // Drive every core input for the next cycle
+  // Drive every core input for the next cycle. Null tests stand alone,
+  // because Verilator's coverage build miscompiles them inside && chains.
   function automatic void core_drive();
     bit hold;
+    bit idle;
+    bit gap;
     int user;
-    msdu_record next;
 
     // DMA
-    hold = dma_tvalid && !(dma_tready && !core_sync2) && dma_current != null;
+    idle = dma_current == null;
+    hold = dma_tvalid && !(dma_tready && !core_sync2) && !idle;
     if (!hold) begin
-      if (dma_current == null && dma_queue.size() > 0 && dma_enable) begin
+      if (idle && dma_queue.size() > 0 && dma_enable) begin
         if (dma_gate(dma_queue[0])) begin
           dma_current = dma_queue.pop_front();
           dma_beat = 0;
           dma_reserve(dma_current);
         end
       end
-      if (dma_current == null || chance(dma_gap_percent) && !(first_cycle_requests && core_sync2 && !core_sync1)) begin
+      idle = dma_current == null;
+      gap = chance(dma_gap_percent) && !(first_cycle_requests && core_sync2 && !core_sync1);
+      if (idle || gap) begin
         dma_idle();
       end else begin
         dma_offer();
@@ -555,20 +600,20 @@ module fm_tb;
     end
 
     // completions
-    cpl_ready <= chance(cpl_ready_percent);
+    next_cpl_ready = chance(cpl_ready_percent);
 
     // plans
     if (first_cycle_requests && core_sync2 && !core_sync1) begin
-      phy_plan_req <= 1'b1;
+      next_phy_plan_req = 1'b1;
     end else if (offer_in_reset && core_sync1) begin
-      phy_plan_req <= chance(50);
+      next_phy_plan_req = chance(50);
     end else if (plan_pulses > 0) begin
-      phy_plan_req <= 1'b1;
+      next_phy_plan_req = 1'b1;
       plan_pulses--;
     end else if (plan_auto && !model.plan_busy && !phy_plan_req && ppdus.size() < 2 && model.unplanned_total() > 0 && !core_sync2) begin
-      phy_plan_req <= 1'b1;
+      next_phy_plan_req = 1'b1;
     end else begin
-      phy_plan_req <= 1'b0;
+      next_phy_plan_req = 1'b0;
     end
 
     // PHY data requests
@@ -587,11 +632,11 @@ module fm_tb;
       user = free_choice();
     end
     if (user >= 0) begin
-      phy_req_valid <= 1'b1;
-      phy_req_user <= user[3:0];
+      next_phy_req_valid = 1'b1;
+      next_phy_req_user = user[3:0];
     end else begin
-      phy_req_valid <= 1'b0;
-      phy_req_user <= random_word() & 4'hf;
+      next_phy_req_valid = 1'b0;
+      next_phy_req_user = random_word() & 4'hf;
     end
   endfunction
 
@@ -674,35 +719,35 @@ module fm_tb;
     if (keep < 32) begin
       data = data | (random_wide() & ~((256'h1 << (8 * keep)) - 256'h1));
     end
-    dma_tvalid <= 1'b1;
-    dma_tdata <= data;
-    dma_tlast <= last;
+    next_dma_tvalid = 1'b1;
+    next_dma_tdata = data;
+    next_dma_tlast = last;
     if (last) begin
-      dma_tkeep <= (keep == 32) ? 32'hffff_ffff : ((32'h1 << keep) - 32'h1);
+      next_dma_tkeep = (keep == 32) ? 32'hffff_ffff : ((32'h1 << keep) - 32'h1);
     end else begin
-      dma_tkeep <= random_word();
+      next_dma_tkeep = random_word();
     end
     if (dma_beat == 0) begin
-      dma_tuser_group <= dma_current.group[5:0];
-      dma_tuser_ac <= dma_current.ac[1:0];
+      next_dma_tuser_group = dma_current.group[5:0];
+      next_dma_tuser_ac = dma_current.ac[1:0];
     end else begin
-      dma_tuser_group <= random_word() & 6'h3f;
-      dma_tuser_ac <= random_word() & 2'h3;
+      next_dma_tuser_group = random_word() & 6'h3f;
+      next_dma_tuser_ac = random_word() & 2'h3;
     end
   endfunction
 
   function automatic void dma_idle();
-    dma_tvalid <= 1'b0;
-    dma_tdata <= random_wide();
-    dma_tkeep <= random_word();
-    dma_tlast <= random_word() & 1;
-    dma_tuser_group <= random_word() & 6'h3f;
-    dma_tuser_ac <= random_word() & 2'h3;
+    next_dma_tvalid = 1'b0;
+    next_dma_tdata = random_wide();
+    next_dma_tkeep = random_word();
+    next_dma_tlast = random_word() & 1;
+    next_dma_tuser_group = random_word() & 6'h3f;
+    next_dma_tuser_ac = random_word() & 2'h3;
   endfunction
 
-  // Register host. Only this block drives the register port: a non-blocking
-  // write from a task that waited on a clock edge lands in that same edge
-  // under Verilator, so tasks post commands here instead.
+  // Register host. Only this block decides the register port inputs: a
+  // non-blocking write from a task that waited on a clock edge lands in that
+  // same edge under Verilator, so tasks post commands here instead.
   localparam int HOST_IDLE = 0;
   localparam int HOST_REQUEST = 1;
   localparam int HOST_CLOSE = 2;
@@ -751,10 +796,10 @@ module fm_tb;
     case (host_state)
       HOST_IDLE: begin
         if (host_command && (host_first_cycle && reg_sync2 ? !reg_sync1 : !reg_sync1 && !reg_sync2 && !reg_ack)) begin
-          reg_req <= 1'b1;
-          reg_we <= host_write;
-          reg_addr <= host_address[11:0];
-          reg_wdata <= host_data;
+          next_reg_req = 1'b1;
+          next_reg_we = host_write;
+          next_reg_addr = host_address[11:0];
+          next_reg_wdata = host_data;
           model.access_open(host_write, host_address, host_data);
           reg_accesses++;
           host_waited = 0;
@@ -765,17 +810,17 @@ module fm_tb;
         if (reg_sync2) begin
           model.access_abandon();
           reg_abandoned++;
-          reg_req <= 1'b0;
+          next_reg_req = 1'b0;
           host_done = 0;
           host_command = 0;
           host_state = HOST_IDLE;
         end else if (reg_ack) begin
           host_read_data = reg_rdata;
           model.access_close(reg_rdata);
-          reg_req <= 1'b0;
-          reg_we <= random_word() & 1;
-          reg_addr <= random_word() & 12'hfff;
-          reg_wdata <= random_word();
+          next_reg_req = 1'b0;
+          next_reg_we = random_word() & 1;
+          next_reg_addr = random_word() & 12'hfff;
+          next_reg_wdata = random_word();
           host_waited = 0;
           host_state = HOST_CLOSE;
         end else begin
@@ -1591,14 +1636,14 @@ module fm_tb;
         aligned = 0;
         while (!aligned) begin
           @(posedge core_clk);
-          #(0.1);
+          #(0.5 * core_period);
           aligned = dma_tvalid;
         end
-        #(core_period - 0.110);
+        #(0.5 * core_period - 0.010);
       end else if (mode == 2) begin
         // in the middle of an MSDU
         send(1, 1200);
-        while (!(dma_current != null && dma_beat > 3)) begin
+        while (dma_beat <= 3) begin
           @(posedge core_clk);
         end
         #(0.05 + 0.001 * random_below(int'(core_period * 1000.0) - 100));
