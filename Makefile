@@ -1,0 +1,118 @@
+# Fulmar-MUDL implementation flow
+#
+# Each stage reruns when the content of its inputs changes: a stamp holds a
+# hash of its scripts, settings and the previous stage's stamp, and is only
+# rewritten when that hash changes.
+
+SHELL = /bin/bash
+.SHELLFLAGS = -o pipefail -c
+.DELETE_ON_ERROR:
+
+PROJECT_ROOT := $(CURDIR)
+BUILD = build
+STAMPS = $(BUILD)/stamps
+LOGS = $(BUILD)/logs
+REPORTS = $(BUILD)/reports
+THREADS = 8
+
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
+PYTHON_EXE ?= python3
+
+# Outline, resized at RTL freeze
+CORE_WIDTH = 284.04
+CORE_HEIGHT = 142.02
+CORE_MARGIN = 1.08
+
+RTL_FILES = $(sort $(wildcard $(PROJECT_ROOT)/rtl/*.sv))
+SDC = constraints/fulmar_mudl.sdc
+
+export CORE_WIDTH CORE_HEIGHT CORE_MARGIN THREADS FLOW_HOME PLATFORM_DIR
+
+OPENROAD = openroad -exit -no_init -threads $(THREADS)
+
+.PHONY: all synth floorplan macros pdn scan place timing check check-fails picture ci clean FORCE
+all: timing check
+
+# Input hashes
+define stamp
+$(STAMPS)/$(1).sha: FORCE $(filter $(STAMPS)/%,$(3))
+	@mkdir -p $$(@D)
+	@{ echo '$(2)'; sha256sum $(3); } | sha256sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+# Synthesis (ORFS)
+ORFS_WORK = $(PROJECT_ROOT)/$(BUILD)/orfs
+NETLIST = $(ORFS_WORK)/results/asap7/fulmar_mudl/base/1_2_yosys.v
+DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+ORFS = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(PROJECT_ROOT)/flow/config.mk \
+  WORK_HOME=$(ORFS_WORK) PROJECT_ROOT=$(PROJECT_ROOT) RTL_FILES="$(RTL_FILES)" \
+  DONT_USE_CELLS="$(DONT_USE_CELLS)" NUM_CORES=$(THREADS)
+
+$(eval $(call stamp,synth,$(DONT_USE_CELLS),$(RTL_FILES) flow/config.mk))
+$(BUILD)/synth/fulmar_mudl.v: $(STAMPS)/synth.sha
+	@mkdir -p $(LOGS) $(REPORTS) $(@D)
+	$(ORFS) clean_synth > /dev/null
+	$(ORFS) $(NETLIST) 2>&1 | tail -5
+	cp $(ORFS_WORK)/reports/asap7/fulmar_mudl/base/synth_stat.txt $(REPORTS)/synth_stat.txt
+	$(PYTHON_EXE) flow/vt_share.py $(NETLIST) | tee $(REPORTS)/synth_vt.txt
+	cp $(NETLIST) $@
+synth: $(BUILD)/synth/fulmar_mudl.v
+
+# Layout stages run by openroad, one database each. A stage fails where a
+# constraint names nothing that exists.
+NO_MATCH = STA-0349|STA-0363|STA-0366|STA-0367|STA-0471|STA-0472|STA-0473
+
+define stage
+$(eval $(call stamp,$(1),$(CORE_WIDTH) $(CORE_HEIGHT) $(CORE_MARGIN),flow/$(1).tcl flow/load.tcl $(SDC) $(STAMPS)/$(2).sha))
+$(BUILD)/$(1).odb: $(STAMPS)/$(1).sha | $(BUILD)/$(3)
+	@mkdir -p $(LOGS) $(REPORTS)
+	$(OPENROAD) -log $(LOGS)/$(1).log flow/$(1).tcl > $(LOGS)/$(1).out 2>&1
+	! grep -E "$(NO_MATCH)" $(LOGS)/$(1).log
+endef
+
+$(eval $(call stage,floorplan,synth,synth/fulmar_mudl.v))
+$(eval $(call stage,macros,floorplan,floorplan.odb))
+$(eval $(call stage,pdn,macros,macros.odb))
+$(eval $(call stage,scan,pdn,pdn.odb))
+$(eval $(call stage,global_place,scan,scan.odb))
+$(eval $(call stage,detail_place,global_place,global_place.odb))
+
+floorplan: $(BUILD)/floorplan.odb
+macros: $(BUILD)/macros.odb
+pdn: $(BUILD)/pdn.odb
+scan: $(BUILD)/scan.odb
+place: $(BUILD)/detail_place.odb
+
+# Timing at the slow corner with derates
+$(eval $(call stamp,timing,,flow/timing.tcl flow/load.tcl $(SDC) $(STAMPS)/detail_place.sha))
+$(REPORTS)/timing.txt: $(STAMPS)/timing.sha | $(BUILD)/detail_place.odb
+	$(OPENROAD) -log $(LOGS)/timing.log flow/timing.tcl > /dev/null
+timing: $(REPORTS)/timing.txt
+
+# Floorplan and scan targets
+check: $(BUILD)/detail_place.odb
+	CHECK_DB=$(BUILD)/detail_place.odb $(OPENROAD) flow/check_floorplan.tcl | tee $(REPORTS)/check_floorplan.txt
+
+# The check must reject a database with a macro turned away from its channel
+check-fails: $(BUILD)/detail_place.odb
+	$(OPENROAD) -log $(LOGS)/misplaced_macro.log tests/cases/misplaced_macro.tcl > /dev/null
+	! CHECK_DB=$(BUILD)/misplaced_macro.odb $(OPENROAD) flow/check_floorplan.tcl > $(LOGS)/check_fails.txt
+	grep "^FAIL .*faces a channel" $(LOGS)/check_fails.txt
+	@echo "the check rejected the misplaced macro"
+
+picture: $(BUILD)/detail_place.odb
+	QT_QPA_PLATFORM=offscreen $(OPENROAD) -log $(LOGS)/picture.log flow/picture.tcl > /dev/null
+
+# Continuous integration: the sign-off groups that need no layout, the flow
+# through placement with its checks, and the early sign-off on the placed
+# database
+ci:
+	signoff run signoff/fulmar_mudl.toml --only lock,design,bench
+	$(MAKE) place
+	$(MAKE) check check-fails
+	signoff run signoff/fulmar_mudl.toml --early $(BUILD)/detail_place.odb
+
+clean:
+	rm -rf $(BUILD)/*

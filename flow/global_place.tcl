@@ -1,0 +1,101 @@
+set previous_db build/scan.odb
+source flow/load.tcl
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+global_placement -density 0.60 -timing_driven -routability_driven
+
+# Scan chains
+# Sixteen chains on core_clk, one for each vertical stripe of the core,
+# and one on reg_clk. Each chain runs down the west half of its stripe and
+# back up the east half, so it starts and ends under its pins on the north
+# edge. Every SDFH stage inverts.
+set block [ord::get_db_block]
+
+# The clock that reaches a flop, through any clock gates
+proc clock_root {iterm} {
+  set net [$iterm getNet]
+  foreach bterm [$net getBTerms] {
+    return [$bterm getName]
+  }
+  foreach driver [$net getITerms] {
+    if {[$driver isOutputSignal]} {
+      return [clock_root [[$driver getInst] findITerm CLK]]
+    }
+  }
+  error "no clock source for [[$iterm getInst] getName]"
+}
+
+set core_flops {}
+set reg_flops {}
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  lassign [$inst getLocation] x y
+  set entry [list [$inst getName] $x $y]
+  switch [clock_root [$inst findITerm CLK]] {
+    core_clk { lappend core_flops $entry }
+    reg_clk { lappend reg_flops $entry }
+    default { error "[$inst getName] is on neither clock" }
+  }
+}
+
+# Order a chain's flops down one half and up the other
+proc serpentine {flops} {
+  set by_x [lsort -integer -index 1 $flops]
+  set half [expr {[llength $by_x] / 2}]
+  set down [lsort -integer -decreasing -index 2 [lrange $by_x 0 [expr {$half - 1}]]]
+  set up [lsort -integer -index 2 [lrange $by_x $half end]]
+  set order [lmap entry [concat $down $up] {lindex $entry 0}]
+  # A chain must not end on a synchronizer's first stage
+  if {[string match *sync.stage1* [lindex $order end]]} {
+    set order [concat [lrange $order 0 end-2] [lindex $order end] [lindex $order end-1]]
+  }
+  return $order
+}
+
+proc stitch {chain names} {
+  set block [ord::get_db_block]
+  set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  foreach name $names {
+    set inst [$block findInst $name]
+    [$inst findITerm SI] connect $net
+    set output [$inst findITerm QN]
+    set net [$output getNet]
+    if {$net eq "NULL"} {
+      set net [odb::dbNet_create $block "scan_chain_${chain}_$name"]
+      $output connect $net
+    }
+  }
+  # scan_out was tied low until now
+  set port [$block findBTerm "scan_out\[$chain\]"]
+  set tied [$port getNet]
+  $port disconnect
+  $port connect $net
+  foreach iterm [$tied getITerms] {
+    set tie [$iterm getInst]
+    if {[string match TIE* [[$tie getMaster] getName]] && [llength [$tied getITerms]] == 1} {
+      odb::dbInst_destroy $tie
+    }
+  }
+  if {[llength [$tied getITerms]] == 0 && [llength [$tied getBTerms]] == 0} {
+    odb::dbNet_destroy $tied
+  }
+  puts "chain $chain: [llength $names] flops"
+}
+
+set by_x [lsort -integer -index 1 $core_flops]
+set count [llength $by_x]
+for {set chain 0} {$chain < 16} {incr chain} {
+  set first [expr {$chain * $count / 16}]
+  set last [expr {($chain + 1) * $count / 16 - 1}]
+  stitch $chain [serpentine [lrange $by_x $first $last]]
+}
+stitch 16 [serpentine $reg_flops]
+
+# Electrical repair of the placed netlist
+repair_tie_fanout TIELOx1_ASAP7_75t_L/L
+repair_tie_fanout TIEHIx1_ASAP7_75t_L/H
+estimate_parasitics -placement
+repair_design
+global_connect
+
+write_db build/global_place.odb

@@ -1,0 +1,33 @@
+suppress_message STA 1212
+
+# Liberty at the slow corner. Standard cells come first, so the SDC is read
+# in their units (ps, fF) and not in the macros' ns and pF.
+set lib_dir $::env(PLATFORM_DIR)/lib/NLDM
+foreach vt {LVT RVT SLVT} {
+  foreach group {AO INVBUF OA SEQ SIMPLE} {
+    read_liberty [lindex [glob $lib_dir/asap7sc7p5t_${group}_${vt}_SS_nldm_*] 0]
+  }
+}
+set macro_masters {fakeram_256x128 fakeram7_64x256 fakeram_256x64 fakeram7_256x32 fakeregfile_64x64}
+foreach master $macro_masters {
+  read_liberty $lib_dir/$master.lib
+}
+
+# Physical views, or the database of the previous stage
+if {[info exists previous_db]} {
+  read_db $previous_db
+} else {
+  read_lef $::env(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+  foreach vt {R L SL} {
+    read_lef $::env(PLATFORM_DIR)/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+  }
+  foreach master $macro_masters {
+    read_lef $::env(PLATFORM_DIR)/lef/$master.lef
+  }
+  read_verilog build/synth/fulmar_mudl.v
+  link_design fulmar_mudl
+}
+read_sdc constraints/fulmar_mudl.sdc
+
+# Wire parasitics for estimates before routing
+source $::env(PLATFORM_DIR)/setRC.tcl
