@@ -32,7 +32,7 @@ package fm_model;
 
   // The specification fixes the order of internal steps but not their
   // latency, so the model bounds each step in core_clk cycles. A walk visits
-  // at most one member every two cycles; these slacks bound how late it may
+  // at most one member every two cycles. These slacks bound how late it may
   // start and how long a copy takes to reach its queue head or a release to
   // reach the occupancy counter.
   localparam int WALK_START_SLACK = 48;
@@ -360,7 +360,7 @@ package fm_model;
       return (length + 31) / 32;
     endfunction
 
-    // DMA beat k: 32 bytes, with bytes past the length left to the caller
+    // Payload of DMA beat k, zero past the length
     function logic [255:0] beat_data(int k);
       logic [255:0] data;
       data = '0;
@@ -425,7 +425,7 @@ package fm_model;
       return word;
     endfunction
 
-    // Word k of the copy: the header, then payload with bytes past the length 0
+    // Word k of the copy, the header first and then payload with bytes past the length cleared
     function logic [63:0] payload_word(int k);
       logic [63:0] word;
       int first;
@@ -719,7 +719,7 @@ package fm_model;
       end
     endfunction
 
-    // Core reset in effect: everything but the tables returns to reset
+    // Core reset in effect, which returns everything but the tables to reset
     function void core_reset();
       int choices [$];
       int value;
@@ -1057,7 +1057,7 @@ package fm_model;
       end
     endfunction
 
-    // Acknowledge seen on the pins: the access was performed inside the window
+    // Acknowledge seen on the pins, so the access was performed inside the window
     function void access_close(logic [31:0] read_data);
       if (window == null) begin
         return;
@@ -1082,7 +1082,7 @@ package fm_model;
       return address == REG_SCRATCH || (address >= REG_LIMIT && address < REG_LIMIT + 16);
     endfunction
 
-    // The access was abandoned before its acknowledge: a write may or may not have happened
+    // An access abandoned before its acknowledge, whose write may or may not have happened
     function void access_abandon();
       if (window == null) begin
         return;
@@ -1093,7 +1093,7 @@ package fm_model;
       window = null;
     endfunction
 
-    // Apply a write; certain is 0 when it may not have happened
+    // Apply a write, which may not have happened when certain is 0
     function void write_perform(int address, logic [31:0] data, bit certain);
       int station;
       int group;
@@ -1205,7 +1205,7 @@ package fm_model;
       end
     endfunction
 
-    // Ingress: slots and pages
+    // Ingress slots and pages
     function int slots_in_use();
       return started - completions_taken;
     endfunction
@@ -1235,7 +1235,7 @@ package fm_model;
       msdus.push_back(msdu);
     endfunction
 
-    // Beat k taken; the first beat of each page takes a page
+    // Beat k taken, and a page with the first beat of each page
     function void beat_taken(msdu_record msdu, int k);
       if (k % 8 == 0 && k < 8 * MAX_PAGES) begin
         if (pages_surely_used() >= PAGES) begin
@@ -1245,7 +1245,7 @@ package fm_model;
       end
     endfunction
 
-    // Last beat taken: an oversize MSDU is dropped, any other is walked
+    // Last beat taken, so the MSDU is dropped when oversize and walked otherwise
     function void last_beat(msdu_record msdu);
       timed_event dropped;
       msdu.ended = 1;
@@ -1395,7 +1395,7 @@ package fm_model;
       return null;
     endfunction
 
-    // cpl_valid seen: the head MSDU must be done
+    // cpl_valid seen, so the head MSDU must be done
     function void completion_offered(logic [31:0] data);
       msdu_record head;
       head = completion_head();
@@ -1497,7 +1497,7 @@ package fm_model;
       end
     endfunction
 
-    // Last beat: compare the whole plan with the one the heads give
+    // Compare the whole plan with the one the heads give
     function void plan_finish();
       ru_plan expected;
       ru_plan seen;
@@ -1635,7 +1635,7 @@ package fm_model;
       plan_clear_beats();
     endfunction
 
-    // PHY data: the user's oldest planned copy, or none
+    // The user's oldest planned copy, or none
     function copy_record planned_copy(int user);
       if (users[user].planned > 0) begin
         return users[user].copies[0];
@@ -1738,7 +1738,7 @@ package fm_model;
       end
     endfunction
 
-    // Quiet state after traffic: nothing queued, nothing waiting
+    // Nothing queued and nothing waiting
     function bit drained();
       foreach (users[u]) begin
         if (users[u].copies.size() > 0) begin

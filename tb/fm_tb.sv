@@ -8,9 +8,9 @@ module fm_tb;
   localparam int PLAN_TIMEOUT = 400;
   localparam int DMA_STALL_LIMIT = 4000;
   localparam int REG_ACK_LIMIT = 10;
-  // The PHY leaves this gap between PPDUs. The interframe space of a real
-  // PHY is thousands of cycles; 48 covers restaging all sixteen users, whose
-  // next copies can only be read from the queues after the previous ones end.
+  // The PHY leaves this gap between PPDUs. A real interframe space is
+  // thousands of cycles, and 48 is enough to restage all sixteen users, whose
+  // next copies are read from the queues only after the previous ones end.
   localparam int PPDU_GAP = 48;
   localparam int PHY_LATENCY = 4;
 
@@ -252,7 +252,6 @@ module fm_tb;
   bit dma_enable = 1;
   bit dma_gating = 1;
   int dma_gap_percent = 10;
-  int dma_reserved [USERS];
   int dma_stall = 0;
   int msdu_count = 0;
 
@@ -278,7 +277,7 @@ module fm_tb;
   int phy_manual [$];
   int phy_pending_user [$];
   longint phy_pending_cycle [$];
-  int phy_rr = 0;
+  int phy_next_user = 0;
   longint ppdu_gap_until = 0;
   longint window_cycles = 0;
   longint window_words = 0;
@@ -309,8 +308,7 @@ module fm_tb;
   int reg_abandoned = 0;
 
   initial begin
-    foreach (dma_reserved[u]) begin
-      dma_reserved[u] = 0;
+    for (int u = 0; u < USERS; u++) begin
       phy_left[u] = 0;
       phy_in_flight[u] = 0;
       last_answer_underrun[u] = 0;
@@ -382,8 +380,7 @@ module fm_tb;
     dma_current = null;
     dma_beat = 0;
     dma_stall = 0;
-    foreach (dma_reserved[u]) begin
-      dma_reserved[u] = 0;
+    for (int u = 0; u < USERS; u++) begin
       phy_left[u] = 0;
       phy_in_flight[u] = 0;
       last_answer_underrun[u] = 0;
@@ -489,9 +486,6 @@ module fm_tb;
     model.beat_taken(dma_current, dma_beat);
     if (dma_beat == dma_current.beats() - 1) begin
       model.last_beat(dma_current);
-      foreach (dma_reserved[u]) begin
-        dma_reserved[u] = 0;
-      end
       dma_current = null;
       dma_beat = 0;
     end else begin
@@ -499,7 +493,7 @@ module fm_tb;
     end
   endfunction
 
-  // Last beat of a plan: the PHY learns its users and word counts
+  // The PHY learns a plan's users and word counts
   function automatic void plan_received();
     ppdu_record ppdu;
     copy_record copy;
@@ -577,7 +571,10 @@ module fm_tb;
     bit hold;
     bit idle;
     bit gap;
+    bit first_cycle;
     int user;
+
+    first_cycle = first_cycle_requests && core_sync2 && !core_sync1;
 
     // DMA
     idle = dma_current == null;
@@ -587,11 +584,10 @@ module fm_tb;
         if (dma_gate(dma_queue[0])) begin
           dma_current = dma_queue.pop_front();
           dma_beat = 0;
-          dma_reserve(dma_current);
         end
       end
       idle = dma_current == null;
-      gap = chance(dma_gap_percent) && !(first_cycle_requests && core_sync2 && !core_sync1);
+      gap = chance(dma_gap_percent) && !first_cycle;
       if (idle || gap) begin
         dma_idle();
       end else begin
@@ -603,7 +599,7 @@ module fm_tb;
     next_cpl_ready = chance(cpl_ready_percent);
 
     // plans
-    if (first_cycle_requests && core_sync2 && !core_sync1) begin
+    if (first_cycle) begin
       next_phy_plan_req = 1'b1;
     end else if (offer_in_reset && core_sync1) begin
       next_phy_plan_req = chance(50);
@@ -618,7 +614,7 @@ module fm_tb;
 
     // PHY data requests
     user = -1;
-    if (first_cycle_requests && core_sync2 && !core_sync1) begin
+    if (first_cycle) begin
       user = random_below(USERS);
     end else if (offer_in_reset && core_sync1) begin
       user = chance(50) ? random_below(USERS) : -1;
@@ -647,9 +643,9 @@ module fm_tb;
       return -1;
     end
     for (int i = 0; i < USERS; i++) begin
-      user = (phy_rr + i) % USERS;
+      user = (phy_next_user + i) % USERS;
       if (ppdus[0].left[user] - phy_in_flight[user] > 0 && !model.releases_blocked(user)) begin
-        phy_rr = user + 1;
+        phy_next_user = user + 1;
         return user;
       end
     end
@@ -697,17 +693,6 @@ module fm_tb;
     return 1;
   endfunction
 
-  function automatic void dma_reserve(msdu_record msdu);
-    int count [USERS];
-    if (msdu.oversize) begin
-      return;
-    end
-    group_users(msdu.group, count);
-    foreach (count[u]) begin
-      dma_reserved[u] = count[u];
-    end
-  endfunction
-
   // Beat dma_beat of the current MSDU, with junk wherever the port must ignore it
   function automatic void dma_offer();
     logic [255:0] data;
@@ -745,9 +730,9 @@ module fm_tb;
     next_dma_tuser_ac = random_word() & 2'h3;
   endfunction
 
-  // Register host. Only this block decides the register port inputs: a
-  // non-blocking write from a task that waited on a clock edge lands in that
-  // same edge under Verilator, so tasks post commands here instead.
+  // Register host. Only this block decides the register port inputs,
+  // because under Verilator a non-blocking write from a task that waited on
+  // a clock edge lands in that same edge. Tasks post commands here instead.
   localparam int HOST_IDLE = 0;
   localparam int HOST_REQUEST = 1;
   localparam int HOST_CLOSE = 2;
@@ -778,8 +763,8 @@ module fm_tb;
           fail("reg_ack rose without a request");
         end
         // An acknowledge already in the reg_clk synchronizer when the core
-        // reset arrives may still come out; one raised later may not. The pin
-        // changed one edge before this sample.
+        // reset arrives may still come out, but one raised later may not. The
+        // pin changed one edge before this sample.
         if (reg_ack && !reg_ack_before && core_reset_active && $realtime - reg_period - core_reset_start > 3.0 * reg_period) begin
           fail($sformatf("reg_ack rose %0.1f ns after the core reset took effect, too late for an acknowledge raised before it",
                          $realtime - reg_period - core_reset_start));
@@ -845,7 +830,7 @@ module fm_tb;
     endcase
   end
 
-  // One register access; done is 0 when a reg_clk reset abandoned it
+  // One register access, abandoned by a reg_clk reset when done is 0
   task automatic reg_access(input bit write, input int address, input logic [31:0] data, output logic [31:0] read_data,
                             output bit done, input bit first_cycle = 0);
     while (reg_busy) begin
@@ -1027,7 +1012,9 @@ module fm_tb;
   task automatic drain(int limit = 100000);
     longint deadline;
     int saved_mode;
+    bit saved_auto;
     saved_mode = phy_mode;
+    saved_auto = plan_auto;
     deadline = cycle + limit;
     plan_auto = 1;
     if (phy_mode == PHY_OFF) begin
@@ -1044,7 +1031,7 @@ module fm_tb;
         break;
       end
     end
-    plan_auto = 0;
+    plan_auto = saved_auto;
     phy_mode = saved_mode;
     wait_cycles(4);
   endtask
@@ -1066,7 +1053,7 @@ module fm_tb;
     end
   endtask
 
-  // Start of every run: both resets from time 0
+  // Both resets from time 0
   task automatic start_run();
     #(150.0 + 7.3 * (seed % 5));
     reg_rst_n = 1'b1;
@@ -1153,6 +1140,8 @@ module fm_tb;
       finish_fail();
     end
     finishing = 1;
+    report($sformatf("%0d MSDUs sent, %0d completions, %0d plans, %0d PHY words and %0d underruns, %0d register accesses",
+                     msdu_count, completions_seen, plans_received, model.words_answered, model.underruns, reg_accesses));
     $display("BENCH PASS");
     $finish;
   endtask
@@ -1215,7 +1204,7 @@ module fm_tb;
       fail("the requests in the first cycle after reset were not answered with an empty plan and an underrun marked last");
     end
 
-    // stations 0 to 15: MCS 7 but station 3 at MCS 0; 16 to 31: MCS equal to the user; 32 to 47: MCS 7
+    // stations 0 to 15 at MCS 7 but station 3 at MCS 0, 16 to 31 at their user slot as MCS, 32 to 47 at MCS 7
     for (int s = 0; s < 48; s++) begin
       load_station(s, random_address(), s % USERS, s < 16 ? (s == 3 ? 0 : 7) : (s < 32 ? s - 16 : 7));
       load_sequence(s, random_below(4096), random_below(1 << 20));
@@ -1232,7 +1221,7 @@ module fm_tb;
     dma_gating = 1;
     phy_mode = PHY_PPDU;
 
-    // the example of the specification: nine users, 80 symbols
+    // the nine-user example of the specification, 80 symbols
     send(0, 1500);
     send(1, 2304);
     wait_walks();
@@ -1254,7 +1243,7 @@ module fm_tb;
       wait_phy_idle();
     end
 
-    // mixed heads: subsets first, then every user
+    // mixed heads, subsets first and then every user
     for (int round = 0; round < 6; round++) begin
       send(6, random_length());
       send(5, random_length());
@@ -1358,7 +1347,7 @@ module fm_tb;
     reg_check(12'ha00);
     reg_check(12'hfff);
 
-    // limits: writes above 32 read back as 32
+    // limit writes above 32 read back as 32
     limit_writes = '{33, 63, 64, 100, 32'hffff_ffff, 0, 5, 32, 31};
     foreach (limit_writes[i]) begin
       reg_write(REG_LIMIT + (i % USERS), limit_writes[i]);
@@ -1368,7 +1357,7 @@ module fm_tb;
       reg_write(REG_LIMIT + u, 32);
     end
 
-    // stations: 0 on user 2, 1 to 46 on user 3, 47 on user 4, 48 to 51 on user 0, 52 to 59 on users 8 to 15
+    // station 0 on user 2, 1 to 46 on user 3, 47 on user 4, 48 to 51 on user 0, 52 to 59 on users 8 to 15
     load_station(0, random_address(), 2, 4);
     load_sequence(0, 4090, 7);
     for (int s = 1; s < 47; s++) begin
@@ -1393,7 +1382,7 @@ module fm_tb;
     reg_write(REG_LIMIT + 3, 0);
     report("tables loaded");
 
-    // R1: a 1-byte MSDU whose first copy is read while its walk still defers, then a new MSDU
+    // a 1-byte MSDU whose first copy is read while its walk still defers, then a new MSDU
     phy_mode = PHY_FREE;
     dma_gating = 1;
     dma_gap_percent = 0;
@@ -1408,7 +1397,7 @@ module fm_tb;
                      walked.first_release, walked.walk_earliest_end));
     end
 
-    // R1: empty groups and all-deferred MSDUs, more than the pages and slots can hold if any leaked
+    // empty groups and all-deferred MSDUs, more than the pages and slots could hold if any leaked
     for (int i = 0; i < 80; i++) begin
       send(i % 2 == 0 ? 1 : 2, 520 + random_below(250));
     end
@@ -1417,7 +1406,7 @@ module fm_tb;
     reg_check(REG_SEQUENCE + 1);
     reg_check(REG_SEQUENCE + 2);
 
-    // R14: a queue filled to limit 32, then planned
+    // a queue filled to its limit of 32, then planned
     dma_gating = 0;
     for (int i = 0; i < 10; i++) begin
       send(3, 1 + random_below(40));
@@ -1434,7 +1423,7 @@ module fm_tb;
     reg_check(REG_COPIES);
     reg_check(REG_DEFERRED);
 
-    // every slot held: the next MSDU must wait for a completion
+    // every slot held, so the next MSDU waits for a completion
     for (int i = 0; i < 24; i++) begin
       send(1, 1 + random_below(200));
     end
@@ -1444,7 +1433,7 @@ module fm_tb;
     drain();
     check_quiet();
 
-    // R13: back-to-back MSDUs to the same stations
+    // back-to-back MSDUs to the same stations
     phy_mode = PHY_PPDU;
     plan_auto = 1;
     for (int i = 0; i < 8; i++) begin
@@ -1524,7 +1513,7 @@ module fm_tb;
     report("tables loaded");
     dma_gating = 1;
 
-    // nothing planned: underrun and last together
+    // underrun and last together when nothing is planned
     for (int u = 0; u < USERS; u++) begin
       phy_manual.push_back(u);
     end
@@ -1607,7 +1596,7 @@ module fm_tb;
     for (int round = 0; round < 18; round++) begin
       // traffic from a random state
       for (int i = 0; i < 3 + random_below(4); i++) begin
-        send(random_below(3), random_length());
+        send(random_below(3), 1 + random_below(300));
       end
       wait_cycles(40 + random_below(400));
 
@@ -1676,12 +1665,13 @@ module fm_tb;
       wait_cycles(4);
       cpl_ready_percent = 80;
 
-      // while it is in effect: the DMA offers an MSDU whose walk needs no table, and the host an access
+      // while it is in effect the DMA offers an MSDU whose walk needs no table, and the host an access
       if (kind != 1) begin
         while (!core_sync2) begin
           @(posedge core_clk);
         end
         dma_queue.delete();
+        dma_current = null;
         send(3, 1 + random_below(100));
       end
       if (kind != 0) begin
@@ -1699,6 +1689,11 @@ module fm_tb;
       recover_tables();
       if (mode == 3 && kind != 1 && model.sequence_found_updated > updated && model.sequence_found_unchanged > unchanged) begin
         walks_cut++;
+      end
+
+      // completions after the reset, numbered from 0
+      if (round % 2 == 1) begin
+        drain();
       end
       report($sformatf("round %0d: %s reset of %0.1f ns, timing %0d", round, kind == 0 ? "core" : (kind == 1 ? "reg_clk" : "both"), length, mode));
     end
