@@ -1179,9 +1179,13 @@ module fm_tb;
     drain(200000);
     check_quiet();
 
+    // Words answered without underrun over the cycles from each PPDU's first
+    // word request to its last, in which the PHY asks every cycle
     words_per_cycle = window_cycles > 0 ? real'(window_words) / real'(window_cycles) : 0.0;
-    report($sformatf("%0d plans (%0d of 16 users), %0d words in %0d cycles of PPDU reading, %0d underruns",
+    report($sformatf("%0d plans (%0d of 16 users), %0d words in %0d cycles from each PPDU's first request to its last, %0d underruns",
                      plans_received, sixteen_user_plans, window_words, window_cycles, window_underruns));
+    report($sformatf("PPDUs are %0d cycles apart, plan latency from idle requests %0d cycles at most",
+                     PPDU_GAP, model.worst_plan_cycles));
     if (sixteen_user_plans == 0) begin
       fail("the workload made no 16-user plan");
     end
