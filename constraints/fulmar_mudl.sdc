@@ -140,6 +140,13 @@ set_false_path -hold -from [get_ports core_rst_n]
 set_max_delay -ignore_clock_latency $reg_period -from [get_ports reg_rst_n]
 # Asynchronous reset pin of the register domain: no hold relation to any clock.
 set_false_path -hold -from [get_ports reg_rst_n]
+if {$mode eq "flow"} {
+  # The flow's check_setup counts only clocked arrivals as constrained, so
+  # there the reset pins also start at the clock edge. The bounds above
+  # still decide their timing.
+  set_input_delay -clock core_clk 0 [get_ports core_rst_n]
+  set_input_delay -clock reg_clk 0 [get_ports reg_rst_n]
+}
 
 # Register port crossing
 # The request and acknowledge levels cross through two-flop synchronizers,
