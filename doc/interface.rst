@@ -178,9 +178,11 @@ the core side                     reset ends and performs the access.          n
 core side performing the access   The access is dropped and started again      The access is completed on the core side
                                   after the reset, from the held request.      and its acknowledge is withdrawn when the
                                   Table writes may or may not have happened.   request is seen low. ``reg_ack`` stays 0.
-acknowledge crossing back         ``reg_ack`` waits for the reset to end.      The acknowledge is ignored, and ``reg_ack``
-                                  Read data were captured before, so the       stays 0.
-                                  access completes with its data.
+acknowledge crossing back         The acknowledge level and the read data      The acknowledge is ignored, and ``reg_ack``
+                                  have no reset, so ``reg_ack`` rises and the  stays 0.
+                                  access completes with its data, within
+                                  three reg_clk edges, even while the core
+                                  reset is in effect.
 ``reg_ack`` high                  The access completes with its data.          ``reg_ack`` falls with the reset.
 request low, acknowledge falling  The handshake closes after the reset.        The handshake closes.
 ================================  ===========================================  ===========================================
