@@ -193,9 +193,15 @@ module fm_replicator
   assign bitmap_enable = ~rst & ((~phase & (bitmap_fetch_slot | bitmap_register_slot)) | (phase & bitmap_register_slot & cfg_we));
   assign bitmap_address = bitmap_fetch_slot ? walk_group : cfg_addr[8:3];
 
+  // One word replaced, the rest kept
   always_comb begin
-    bitmap_write_data = bitmap_read_data;
-    bitmap_write_data[32*bitmap_word +: 32] = cfg_wdata;
+    for (int word = 0; word < STATIONS / 32; word++) begin
+      if (bitmap_word == 3'(word)) begin
+        bitmap_write_data[32*word +: 32] = cfg_wdata;
+      end else begin
+        bitmap_write_data[32*word +: 32] = bitmap_read_data[32*word +: 32];
+      end
+    end
   end
 
   fm_sram_bitmap u_bitmap (
