@@ -17,9 +17,10 @@ R1     A 1-byte MSDU to a 256-member group with      serious   The walk holds a 
        all-deferred MSDU never frees its pages.                                                               every page free after
                                                                                                               the drain
 R2     A 16-user plan took 55 cycles against 40,     serious   Latency runs to the last beat on the pins,     ``workload`` (FIGURE
-       with 112 evaluations and a fit that grew one            two users a beat, at most three candidate      plan_cycles, 35),
-       user per step.                                          sizes a user (48 evaluations), two fit         ``plans`` with 1, 2, 8,
-                                                               passes. 35 cycles at four evaluators.          9 and 16 users
+       with 112 evaluations and a fit that grew one            two users a beat, at most three candidate      plan_cycles, 47 at two
+       user per step.                                          sizes a user (48 evaluations), two fit         evaluators against 80),
+                                                               passes. 35 cycles at four evaluators, 47 at    ``plans`` with 1, 2, 8,
+                                                               the chosen two.                                9 and 16 users
 R3     Fitting by tone count: 16 equal users and     serious   Growth follows the 160 MHz RU tree, a user     ``plans``: every plan
        296 spare tones gave one user RU242 and left            takes the parent only where the free base      checked against the RU
        14 positions for 15 users.                              positions allow, and ``phy_plan_ru`` carries   table, 16 equal users and

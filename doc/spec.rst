@@ -30,7 +30,7 @@ MSDU length                        1 to 2304 bytes (at most 9 pages)
 queue                              64 words, 32 copies of two words
 occupancy limit                    0 to 32 copies per user
 staging                            4 lines (8 words) per user
-length evaluators                  ``LENGTH_EVALUATORS`` in ``fm_pkg``, 4
+length evaluators                  ``LENGTH_EVALUATORS`` in ``fm_pkg``, 2
 =================================  =========================================
 
 ``LENGTH_EVALUATORS`` may be set from 2 to 4. Only the evaluation issue
@@ -38,8 +38,10 @@ stage scales with it, and the other stages of a 16-user plan take 23 cycles,
 so five or more evaluators would miss the scaled latency bound of
 ``floor(160 / LENGTH_EVALUATORS)`` cycles (five take 33 cycles against 32,
 eight take 29 against 20). A larger count needs shorter fixed stages first.
-The cell count at the first synthesis put the design below the planned size
-at four evaluators, so the count is 4, the largest allowed.
+The count is set to come nearest the planned 48,000 placed cells. The first
+synthesis at four evaluators gave 57,983 cells and the trial placement
+68,353, both above the plan, so the count is 2, the smallest allowed. A
+16-user plan then takes 47 cycles against a bound of 80.
 
 Memories
 --------
@@ -276,7 +278,8 @@ on the pins, for a request that finds the allocator idle. It is at most
 ``floor(160 / LENGTH_EVALUATORS)`` cycles, 40 at four evaluators. Every
 plan runs the same schedule whatever ``n`` is, and only the number of beats
 depends on ``n``, so the latency is ``ceil(48 / LENGTH_EVALUATORS) + 15 +
-max(1, ceil(n / 2))`` cycles. At four evaluators a 16-user plan takes 35.
+max(1, ceil(n / 2))`` cycles. At four evaluators a 16-user plan takes 35,
+and at the chosen two, 47. The budget at four evaluators is below.
 
 =================================================  ======
 stage                                              cycles

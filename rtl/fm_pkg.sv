@@ -2,7 +2,7 @@
 package fm_pkg;
 
   // Allocator width, set after trial synthesis (2 to 4 at the present stage budget)
-  localparam int LENGTH_EVALUATORS = 4;
+  localparam int LENGTH_EVALUATORS = 2;
 
   // Sizes
   localparam int USERS = 16;
