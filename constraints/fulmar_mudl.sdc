@@ -31,6 +31,11 @@ set_clock_uncertainty -hold 300 [get_clocks reg_clk]
 # Propagated clocks once the tree is built
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
+} elseif {$mode eq "flow"} {
+  # Until then the flow assumes the insertion delay that the tree must meet
+  # at SS (280 ps), so the placer already sees what it costs the ports timed
+  # at the die edge.
+  set_clock_latency 280 [get_clocks core_clk]
 }
 
 # Test inputs
@@ -81,6 +86,9 @@ set phy_inputs [get_ports {phy_plan_req phy_req_valid phy_req_user*}]
 set phy_outputs [get_ports {phy_plan_valid phy_plan_last phy_plan_symbols* phy_plan_user* phy_plan_sta* phy_plan_ru* phy_plan_mcs* phy_plan_length* phy_rsp_*}]
 if {$mode eq "shift"} {
   set phy_outside $core_outside
+} elseif {$mode eq "flow" && !([info exists ::clock_tree_built] && $::clock_tree_built)} {
+  # The assumed insertion delay is on chip only: the PHY's edge has none.
+  set phy_outside [list -clock core_clk -network_latency_included]
 } else {
   set phy_outside [list -clock core_clk]
 }
