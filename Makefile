@@ -19,9 +19,11 @@ FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
 PYTHON_EXE ?= python3
 
-# Outline, resized at RTL freeze
-CORE_WIDTH = 284.04
-CORE_HEIGHT = 142.02
+# Outline, resized at RTL freeze. The trial core of 284 x 142 um placed at
+# 57%, over revision B's ceiling of 56%, so it grew to the 51% rule on the
+# present RTL. Both sides are whole sites and rows.
+CORE_WIDTH = 300.024
+CORE_HEIGHT = 150.12
 CORE_MARGIN = 1.08
 
 RTL_FILES = $(sort $(wildcard $(PROJECT_ROOT)/rtl/*.sv))

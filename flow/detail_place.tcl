@@ -2,6 +2,12 @@ set previous_db build/global_place.odb
 source flow/load.tcl
 
 detailed_placement
+
+# Setup repair on the legal placement, then legalize what it moved
+set_routing_layers -signal M2-M7 -clock M4-M7
+estimate_parasitics -placement
+repair_timing -setup
+detailed_placement
 optimize_mirroring
 check_placement -verbose
 
@@ -9,7 +15,6 @@ check_placement -verbose
 global_connect
 check_power_grid -net VDD
 check_power_grid -net VSS
-set_routing_layers -signal M2-M7 -clock M4-M7
 estimate_parasitics -placement
 if {![check_setup -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks]} {
   error "check_setup found unconstrained endpoints, unclocked registers or loops"

@@ -11,8 +11,11 @@ initialize_floorplan -site asap7sc7p5t \
   -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
 source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
 
-# Synthesis buffers go; repair after placement sizes the nets afresh
+# Synthesis buffers go; repair after placement sizes the nets afresh. Each
+# tie output gets its own cell.
 remove_buffers
+repair_tie_fanout TIELOx1_ASAP7_75t_L/L
+repair_tie_fanout TIEHIx1_ASAP7_75t_L/H
 
 # Scan pins
 # Chain N of core_clk runs in the Nth of 16 vertical stripes and starts and

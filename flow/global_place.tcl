@@ -2,6 +2,10 @@ set previous_db build/scan.odb
 source flow/load.tcl
 set_routing_layers -signal M2-M7 -clock M4-M7
 
+# A buffer at every switching input, placed with the rest. The outputs get
+# theirs once the chains drive scan_out.
+buffer_ports -inputs
+
 global_placement -density 0.60 -timing_driven -routability_driven
 
 # Scan chains
@@ -54,7 +58,12 @@ proc serpentine {flops} {
 
 proc stitch {chain names} {
   set block [ord::get_db_block]
-  set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set input [$block findBTerm "scan_in\[$chain\]"]
+  set net [$input getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block "scan_in_$chain"]
+    $input connect $net
+  }
   foreach name $names {
     set inst [$block findInst $name]
     [$inst findITerm SI] connect $net
@@ -65,19 +74,24 @@ proc stitch {chain names} {
       $output connect $net
     }
   }
+
   # scan_out was tied low until now
   set port [$block findBTerm "scan_out\[$chain\]"]
   set tied [$port getNet]
-  $port disconnect
-  $port connect $net
-  foreach iterm [$tied getITerms] {
-    set tie [$iterm getInst]
-    if {[string match TIE* [[$tie getMaster] getName]] && [llength [$tied getITerms]] == 1} {
-      odb::dbInst_destroy $tie
-    }
+  if {$tied ne "NULL"} {
+    $port disconnect
   }
-  if {[llength [$tied getITerms]] == 0 && [llength [$tied getBTerms]] == 0} {
-    odb::dbNet_destroy $tied
+  $port connect $net
+  if {$tied ne "NULL"} {
+    foreach iterm [$tied getITerms] {
+      set tie [$iterm getInst]
+      if {[string match TIE* [[$tie getMaster] getName]] && [llength [$tied getITerms]] == 1 && [llength [$tied getBTerms]] == 0} {
+        odb::dbInst_destroy $tie
+      }
+    }
+    if {[llength [$tied getITerms]] == 0 && [llength [$tied getBTerms]] == 0} {
+      odb::dbNet_destroy $tied
+    }
   }
   puts "chain $chain: [llength $names] flops"
 }
@@ -90,11 +104,13 @@ for {set chain 0} {$chain < 16} {incr chain} {
   stitch $chain [serpentine [lrange $by_x $first $last]]
 }
 stitch 16 [serpentine $reg_flops]
+buffer_ports -outputs
 
-# Electrical repair of the placed netlist
-repair_tie_fanout TIELOx1_ASAP7_75t_L/L
-repair_tie_fanout TIEHIx1_ASAP7_75t_L/H
+# Electrical repair of the placed netlist. A fanout limit makes the repair
+# build trees for scan_en, the resets and the wide broadcasts, where slew
+# repair alone strings buffers into one long chain across the die.
 estimate_parasitics -placement
+set_max_fanout 24 [current_design]
 repair_design
 global_connect
 

@@ -31,3 +31,8 @@ read_sdc constraints/fulmar_mudl.sdc
 
 # Wire parasitics for estimates before routing
 source $::env(PLATFORM_DIR)/setRC.tcl
+
+# Cells that repair may not use: the platform's slow and congesting sizes,
+# scan flops and clock gates (placed by our own steps), and DFFHQx4, which
+# has no scan twin
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}
