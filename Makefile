@@ -1,8 +1,4 @@
 # Fulmar-MUDL implementation flow
-#
-# Each stage reruns when the content of its inputs changes: a stamp holds a
-# hash of its scripts, settings and the previous stage's stamp, and is only
-# rewritten when that hash changes.
 
 SHELL = /bin/bash
 .SHELLFLAGS = -o pipefail -c
@@ -37,6 +33,9 @@ OPENROAD = openroad -exit -no_init -threads $(THREADS)
 all: timing check
 
 # Input hashes
+# A stage reruns when the content of its inputs changes, not their dates. Its
+# stamp holds a hash of its scripts, settings and the previous stage's stamp,
+# and is rewritten only when that hash changes.
 define stamp
 $(STAMPS)/$(1).sha: FORCE $(filter $(STAMPS)/%,$(3))
 	@mkdir -p $$(@D)

@@ -1,5 +1,4 @@
-# Holds a placed database and the flow's settings to the floorplan and scan
-# targets. The database is named by CHECK_DB.
+# Floorplan and scan targets of the database named by CHECK_DB
 
 set utilization_limit 56.0
 set density_limit 70.0
