@@ -85,6 +85,21 @@ Results
      - -280.5
      - 51.1%
      - 64.6%
+   * - 300 x 150, two length evaluators
+     - after placement, 280 ps insertion assumed
+     - +4.3
+     - 0
+     - -280.8
+     - 50.3%
+     - 64.9%
+
+The last row is the RTL with two length evaluators: 54,737 cells from
+synthesis (9.4% SLVT) and 58,315 placed cells, with 17,335 scan flops in 17
+chains. The flow took 7 minutes 48 seconds from synthesis to the density
+picture on 8 threads. With the assumed insertion delay, 44 PHY plan outputs
+still miss by up to 52 ps. The north-east corner above the banks stays
+almost empty, which leaves revision B's room but also shows where the
+outline could shrink at RTL freeze.
 
 The worst setup path in the last run runs from the allocator's step counter
 to ``phy_plan_ru``, whose register sits by the PHY pins, and the next ones are

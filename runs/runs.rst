@@ -39,3 +39,11 @@ setup and hold in func mode at SS with 5% OCV, before the clock tree.
      - not routed
      - not run
      - 11,053 um2 cells, 51.1%
+   * - placement with two length evaluators, 300 x 150 um (placement_trial)
+     - detailed placement
+     - +4.3
+     - 0
+     - -280.8
+     - not routed
+     - not run
+     - 10,669 um2 cells, 50.3%
