@@ -110,10 +110,10 @@ picture: $(BUILD)/detail_place.odb
 # through placement with its checks, and the early sign-off on the placed
 # database
 ci:
-	signoff run signoff/fulmar_mudl.toml --only lock,design,bench
+	signoff run signoff/fulmar_mudl.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/ci
 	$(MAKE) place
 	$(MAKE) check check-fails
-	signoff run signoff/fulmar_mudl.toml --early $(BUILD)/detail_place.odb
+	signoff run signoff/fulmar_mudl.toml --early $(BUILD)/detail_place.odb -j $(THREADS) --out $(BUILD)/signoff/early
 
 clean:
 	rm -rf $(BUILD)/*
