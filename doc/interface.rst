@@ -189,8 +189,8 @@ request low, acknowledge falling  The handshake closes after the reset.        T
 
 While a reset is in effect the outputs ``dma_tready``, ``phy_plan_valid``,
 ``phy_rsp_valid``, ``cpl_valid`` (core reset) and ``reg_ack`` (reg_clk reset)
-are 0. They change with the reset on a clock edge of their own domain, two
-edges after the reset pin changes. A PHY request made while the core reset is
+are 0. They change with the reset on a clock edge of their own domain, the
+third after the reset pin changes (the next one in test mode). A PHY request made while the core reset is
 in effect gets no answer. A PHY request in the first cycle after the core
 reset ends is answered four cycles later, with ``phy_rsp_underrun`` and
 ``phy_rsp_last`` set, because nothing is planned.

@@ -416,10 +416,13 @@ sees the request, and the reg_clk side captures the read data when it sees the
 acknowledge.
 
 Each reset pin is synchronized by two flops in its own domain, on both edges,
-and the synchronized reset is the synchronous reset of every register of that
-domain and the gate of every valid and ready output of that domain. Ports and
-state therefore enter and leave reset on the same clock edge. ``test_mode``
-bypasses the synchronizers.
+and registered once more to give the synchronous reset of every register of
+that domain. Every valid and ready output comes from a register that loads its
+next value gated by the reset's next value, so it is 0 in exactly the cycles
+in which the state behind it is in reset, and no reset path reaches a pin
+through logic. Ports and state therefore enter and leave reset on the same
+clock edge, the third after the pin changes. ``test_mode`` bypasses the
+synchronizers, and ports and state then follow the pin at the next edge.
 
 =====================  =====================================================
 event                  effect
@@ -439,9 +442,9 @@ reg_clk reset alone    The open access is abandoned and ``reg_ack`` is 0.
 both                   Both of the above.
 =====================  =====================================================
 
-A reset must be held for at least 100 ns. That covers both synchronizers (2
-cycles of ``reg_clk``, 20 ns, and 2 of ``core_clk``), the handshake and the
-four-cycle wait for a table slot. While a reset is in effect, ``dma_tready``,
+A reset must be held for at least 100 ns. That covers both synchronizers and
+their reset registers (3 cycles of ``reg_clk``, 30 ns, and 3 of
+``core_clk``), the handshake and the four-cycle wait for a table slot. While a reset is in effect, ``dma_tready``,
 ``phy_plan_valid``, ``phy_rsp_valid``, ``cpl_valid`` and ``reg_ack`` are 0, and
 requests on the PHY ports are ignored.
 

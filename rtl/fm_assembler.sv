@@ -9,6 +9,7 @@ module fm_assembler
 (
   input  logic clk,
   input  logic rst,
+  input  logic rst_next,
   input  logic scan_en,
   input  logic [USERS-1:0] copy_planned,
   output logic read_valid,
@@ -392,14 +393,8 @@ module fm_assembler
   end
 
   // Output registers beside the PHY pins
-  logic response_valid;
-
   always_ff @(posedge clk) begin
-    if (rst) begin
-      response_valid <= 1'b0;
-    end else begin
-      response_valid <= format_valid;
-    end
+    phy_rsp_valid <= format_valid & ~rst & ~rst_next;
   end
 
   always_ff @(posedge clk) begin
@@ -409,6 +404,5 @@ module fm_assembler
     phy_rsp_underrun <= format_underrun;
   end
 
-  assign phy_rsp_valid = response_valid & ~rst;
 
 endmodule

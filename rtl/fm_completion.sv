@@ -4,6 +4,7 @@ module fm_completion
 (
   input  logic clk,
   input  logic rst,
+  input  logic rst_next,
   input  logic scan_en,
 
   // MSDU table
@@ -39,9 +40,27 @@ module fm_completion
   logic [31:0] completed;
   logic held_clk;
 
-  assign cpl_valid = held & ~rst;
+  logic held_next;
+
   assign taken = cpl_valid & cpl_ready;
   assign load = retire_done & (~held | cpl_ready);
+
+  // Completion held for the DMA
+  always_comb begin
+    held_next = held;
+    if (rst) begin
+      held_next = 1'b0;
+    end else if (load) begin
+      held_next = 1'b1;
+    end else if (taken) begin
+      held_next = 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    held <= held_next;
+    cpl_valid <= held_next & ~rst_next;
+  end
 
   // Output register
   // retire_slot names the next slot to report, so it moves on when a
@@ -51,16 +70,12 @@ module fm_completion
   // cpl_ready.
   always_ff @(posedge clk) begin
     if (rst) begin
-      held <= 1'b0;
       retire_slot <= '0;
       retire_free <= 1'b0;
       completed <= '0;
     end else begin
       if (load) begin
-        held <= 1'b1;
         retire_slot <= retire_slot + SLOT_W'(1);
-      end else if (taken) begin
-        held <= 1'b0;
       end
       retire_free <= taken;
       if (retire_free) begin

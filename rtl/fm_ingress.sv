@@ -9,6 +9,7 @@ module fm_ingress
 (
   input  logic clk,
   input  logic rst,
+  input  logic rst_next,
   input  logic scan_en,
 
   // DMA stream
@@ -115,7 +116,6 @@ module fm_ingress
   logic page_take;
   logic beat_write;
 
-  assign dma_tready = stream_ready & ~rst;
   assign beat_take = dma_tvalid & dma_tready;
 
   // A saturated index means the beat lies past 2304 bytes
@@ -316,12 +316,13 @@ module fm_ingress
   assign slots_out = msdu_take ? slots_out_taken : slots_out_idle;
   assign pages_out = page_take ? pages_out_taken : pages_out_idle;
 
+  logic stream_ready_next;
+
+  assign stream_ready_next = rst | (~next_skid_valid & ~(next_msdu_start & slots_out) & ~(next_page_start & pages_out));
+
   always_ff @(posedge clk) begin
-    if (rst) begin
-      stream_ready <= 1'b1;
-    end else begin
-      stream_ready <= ~next_skid_valid & ~(next_msdu_start & slots_out) & ~(next_page_start & pages_out);
-    end
+    stream_ready <= stream_ready_next;
+    dma_tready <= stream_ready_next & ~rst_next;
   end
 
   // Last beat

@@ -10,6 +10,7 @@ module fm_reg_port
   input  logic core_rst,
   input  logic reg_clk,
   input  logic reg_rst,
+  input  logic reg_rst_next,
   input  logic scan_en,
 
   // Host side
@@ -51,14 +52,18 @@ module fm_reg_port
   assign request_start = reg_req & ~request_level & ~acknowledge_seen & ~reg_ack_held & ~reg_rst;
   assign response_arrived = request_level & acknowledge_seen;
 
+  logic reg_ack_next;
+
+  assign reg_ack_next = ~reg_rst & (response_arrived | (reg_ack_held & reg_req));
+
   always_ff @(posedge reg_clk) begin
     if (reg_rst) begin
       request_level <= 1'b0;
-      reg_ack_held <= 1'b0;
     end else begin
       request_level <= request_start | (request_level & ~acknowledge_seen);
-      reg_ack_held <= response_arrived | (reg_ack_held & reg_req);
     end
+    reg_ack_held <= reg_ack_next;
+    reg_ack <= reg_ack_next & ~reg_rst_next;
   end
 
   fm_clock_gate u_request_gate (
@@ -94,7 +99,6 @@ module fm_reg_port
     reg_rdata <= response_data;
   end
 
-  assign reg_ack = reg_ack_held & ~reg_rst;
 
   // core_clk side
   // The request synchronizer has no reset either. During a core reset the

@@ -8,6 +8,7 @@ module fm_ru_allocator
 (
   input  logic clk,
   input  logic rst,
+  input  logic rst_next,
   input  logic scan_en,
 
   // Queue heads
@@ -402,20 +403,13 @@ module fm_ru_allocator
   // Record beats
   logic beat_load;
   logic [BEAT_W-1:0] beat;
-  logic plan_valid_q;
 
   assign beat_load = busy & (step >= STEP_W'(STEP_FIRST_BEAT)) & (step < STEP_W'(STEP_FIRST_BEAT) + STEP_W'(beat_total));
   assign beat = BEAT_W'(step - STEP_W'(STEP_FIRST_BEAT));
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      plan_valid_q <= 1'b0;
-    end else begin
-      plan_valid_q <= beat_load;
-    end
+    phy_plan_valid <= beat_load & ~rst & ~rst_next;
   end
-
-  assign phy_plan_valid = plan_valid_q & ~rst;
 
   // Lane select and layout
   // Lane l of beat b carries the user of rank 2b + l. Grown users come first

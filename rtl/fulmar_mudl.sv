@@ -61,20 +61,24 @@ module fulmar_mudl
 
   // Resets
   logic core_rst;
+  logic core_rst_next;
   logic reg_rst;
+  logic reg_rst_next;
 
   fm_reset_sync u_core_reset_sync (
     .clk(core_clk),
     .rst_n_pin(core_rst_n),
     .test_mode(test_mode),
-    .rst(core_rst)
+    .rst(core_rst),
+    .rst_next(core_rst_next)
   );
 
   fm_reset_sync u_reg_reset_sync (
     .clk(reg_clk),
     .rst_n_pin(reg_rst_n),
     .test_mode(test_mode),
-    .rst(reg_rst)
+    .rst(reg_rst),
+    .rst_next(reg_rst_next)
   );
 
   // Register bus inside core_clk
@@ -160,6 +164,7 @@ module fulmar_mudl
     .core_rst(core_rst),
     .reg_clk(reg_clk),
     .reg_rst(reg_rst),
+    .reg_rst_next(reg_rst_next),
     .scan_en(scan_en),
     .reg_req(reg_req),
     .reg_we(reg_we),
@@ -178,6 +183,7 @@ module fulmar_mudl
   fm_ingress u_ingress (
     .clk(core_clk),
     .rst(core_rst),
+    .rst_next(core_rst_next),
     .scan_en(scan_en),
     .dma_tvalid(dma_tvalid),
     .dma_tready(dma_tready),
@@ -291,6 +297,7 @@ module fulmar_mudl
   fm_ru_allocator u_ru_allocator (
     .clk(core_clk),
     .rst(core_rst),
+    .rst_next(core_rst_next),
     .scan_en(scan_en),
     .head_valid(head_valid),
     .head_length(head_length),
@@ -312,6 +319,7 @@ module fulmar_mudl
   fm_assembler u_assembler (
     .clk(core_clk),
     .rst(core_rst),
+    .rst_next(core_rst_next),
     .scan_en(scan_en),
     .copy_planned(copy_planned),
     .read_valid(asm_read_valid),
@@ -342,6 +350,7 @@ module fulmar_mudl
   fm_completion u_completion (
     .clk(core_clk),
     .rst(core_rst),
+    .rst_next(core_rst_next),
     .scan_en(scan_en),
     .retire_slot(retire_slot),
     .retire_done(retire_done),
