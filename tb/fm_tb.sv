@@ -18,6 +18,7 @@ module fm_tb;
   localparam int PHY_OFF = 0;
   localparam int PHY_PPDU = 1;
   localparam int PHY_FREE = 2;
+  localparam int PHY_SERIAL = 3;
 
   // One received plan as the PHY reads it
   class ppdu_record;
@@ -206,19 +207,24 @@ module fm_tb;
     end
   end
 
-  // Shadows of the two reset synchronizers
+  // Shadows of the reset timing: a reset takes effect three edges after its
+  // pin changes, and sync2 is 1 in exactly the cycles in which it is in effect
+  logic core_sync0 = 1'b0;
   logic core_sync1 = 1'b0;
   logic core_sync2 = 1'b0;
+  logic reg_sync0 = 1'b0;
   logic reg_sync1 = 1'b0;
   logic reg_sync2 = 1'b0;
 
   always @(posedge core_clk) begin
-    core_sync1 <= ~core_rst_n;
+    core_sync0 <= ~core_rst_n;
+    core_sync1 <= core_sync0;
     core_sync2 <= core_sync1;
   end
 
   always @(posedge reg_clk) begin
-    reg_sync1 <= ~reg_rst_n;
+    reg_sync0 <= ~reg_rst_n;
+    reg_sync1 <= reg_sync0;
     reg_sync2 <= reg_sync1;
   end
 
@@ -245,6 +251,11 @@ module fm_tb;
   int core_resets = 0;
   longint core_reset_end_cycle = 0;
 
+  // The core reset as the design sees it in this cycle. In test mode the
+  // pin acts directly, on the next edge.
+  bit core_reset_on = 0;
+  realtime core_pin_time = -1.0;
+
   // DMA driver
   msdu_record dma_queue [$];
   msdu_record dma_current = null;
@@ -254,6 +265,7 @@ module fm_tb;
   int dma_gap_percent = 10;
   int dma_stall = 0;
   int msdu_count = 0;
+  int full_buffer_waits = 0;
 
   // Completions
   int cpl_ready_percent = 80;
@@ -261,6 +273,7 @@ module fm_tb;
   bit cpl_was_taken = 0;
   logic [31:0] cpl_was_data = '0;
   int completions_seen = 0;
+  logic [SLOTS-1:0] oversize_slots = '0;
 
   // Plan requests
   bit plan_auto = 0;
@@ -278,6 +291,8 @@ module fm_tb;
   int phy_pending_user [$];
   longint phy_pending_cycle [$];
   int phy_next_user = 0;
+  int phy_order [$];
+  int phy_serial_user = -1;
   longint ppdu_gap_until = 0;
   longint window_cycles = 0;
   longint window_words = 0;
@@ -322,7 +337,7 @@ module fm_tb;
   always @(dma_tready or phy_plan_valid or phy_plan_last or phy_plan_symbols or phy_plan_user_valid or phy_plan_user
            or phy_plan_sta or phy_plan_ru or phy_plan_mcs or phy_plan_length or phy_rsp_valid or phy_rsp_user
            or phy_rsp_data or phy_rsp_last or phy_rsp_underrun or cpl_valid or cpl_data) begin
-    if (core_checks && $realtime != core_edge_time) begin
+    if (core_checks && $realtime != core_edge_time && !(test_mode && $realtime == core_pin_time)) begin
       fail($sformatf("a core_clk output changed at %0.3f ns, away from the core_clk edge at %0.3f ns", $realtime, core_edge_time));
     end
   end
@@ -336,12 +351,13 @@ module fm_tb;
   // Core domain, every edge
   always @(posedge core_clk) begin
     cycle = cycle + 1;
-    if (core_sync2) begin
+    core_reset_on = test_mode ? !core_rst_n : core_sync2;
+    if (core_reset_on) begin
       core_checks = 1;
     end
     if (core_checks) begin
       model.tick(cycle);
-      if (core_sync2) begin
+      if (core_reset_on) begin
         core_in_reset();
       end else begin
         if (core_reset_active) begin
@@ -359,7 +375,9 @@ module fm_tb;
 
   // Core reset in effect
   function automatic void core_in_reset();
-    if (dma_tready || phy_plan_valid || phy_rsp_valid || cpl_valid) begin
+    bit pin_just_fell;
+    pin_just_fell = test_mode && $realtime - core_pin_time < core_period;
+    if (!pin_just_fell && (dma_tready || phy_plan_valid || phy_rsp_valid || cpl_valid)) begin
       fail($sformatf("while the core reset is in effect: dma_tready %0d phy_plan_valid %0d phy_rsp_valid %0d cpl_valid %0d",
                      dma_tready, phy_plan_valid, phy_rsp_valid, cpl_valid));
     end
@@ -388,6 +406,8 @@ module fm_tb;
     ppdus.delete();
     plan_pulses = 0;
     phy_manual.delete();
+    phy_order.delete();
+    phy_serial_user = -1;
     phy_pending_user.delete();
     phy_pending_cycle.delete();
     cpl_was_valid = 0;
@@ -402,6 +422,9 @@ module fm_tb;
     taken = dma_tvalid && dma_tready;
     if (dma_tvalid && !dma_tready) begin
       dma_stall++;
+      if (model.pages_surely_used() == PAGES) begin
+        full_buffer_waits++;
+      end
       if (dma_stall > DMA_STALL_LIMIT) begin
         fail($sformatf("dma_tready held 0 for %0d cycles with a beat offered (%0d slots in use)", dma_stall, model.slots_in_use()));
       end
@@ -449,6 +472,7 @@ module fm_tb;
     if (cpl_valid) begin
       model.completion_offered(cpl_data);
       if (cpl_ready) begin
+        oversize_slot_taken();
         model.completion_taken();
         completions_seen++;
       end
@@ -490,6 +514,18 @@ module fm_tb;
       dma_beat = 0;
     end else begin
       dma_beat++;
+    end
+  endfunction
+
+  // Slots whose oversize MSDU has completed
+  function automatic void oversize_slot_taken();
+    msdu_record head;
+    head = model.completion_head();
+    if (head == null) begin
+      return;
+    end
+    if (head.oversize) begin
+      oversize_slots[head.slot] = 1'b1;
     end
   endfunction
 
@@ -578,7 +614,7 @@ module fm_tb;
 
     // DMA
     idle = dma_current == null;
-    hold = dma_tvalid && !(dma_tready && !core_sync2) && !idle;
+    hold = dma_tvalid && !(dma_tready && !core_reset_on) && !idle;
     if (!hold) begin
       if (idle && dma_queue.size() > 0 && dma_enable) begin
         if (dma_gate(dma_queue[0])) begin
@@ -606,7 +642,7 @@ module fm_tb;
     end else if (plan_pulses > 0) begin
       next_phy_plan_req = 1'b1;
       plan_pulses--;
-    end else if (plan_auto && !model.plan_busy && !phy_plan_req && ppdus.size() < 2 && model.unplanned_total() > 0 && !core_sync2) begin
+    end else if (plan_auto && !model.plan_busy && !phy_plan_req && ppdus.size() < 2 && model.unplanned_total() > 0 && !core_reset_on) begin
       next_phy_plan_req = 1'b1;
     end else begin
       next_phy_plan_req = 1'b0;
@@ -618,7 +654,7 @@ module fm_tb;
       user = random_below(USERS);
     end else if (offer_in_reset && core_sync1) begin
       user = chance(50) ? random_below(USERS) : -1;
-    end else if (core_sync2) begin
+    end else if (core_reset_on) begin
       user = -1;
     end else if (phy_manual.size() > 0) begin
       user = phy_manual.pop_front();
@@ -626,6 +662,8 @@ module fm_tb;
       user = ppdu_choice();
     end else if (phy_mode == PHY_FREE) begin
       user = free_choice();
+    end else if (phy_mode == PHY_SERIAL) begin
+      user = serial_choice();
     end
     if (user >= 0) begin
       next_phy_req_valid = 1'b1;
@@ -664,6 +702,30 @@ module fm_tb;
       end
     end
     return -1;
+  endfunction
+
+  // PHY reads every planned word of one user before it turns to the next,
+  // first in the given order and then at random
+  function automatic int serial_choice();
+    int user;
+    if (phy_serial_user >= 0) begin
+      user = phy_serial_user;
+      if (phy_left[user] - phy_in_flight[user] > 0) begin
+        return model.releases_blocked(user) ? -1 : user;
+      end
+      phy_serial_user = -1;
+    end
+    if (phy_order.size() > 0) begin
+      user = phy_order[0];
+      if (phy_left[user] - phy_in_flight[user] <= 0) begin
+        return -1;
+      end
+      void'(phy_order.pop_front());
+    end else begin
+      user = free_choice();
+    end
+    phy_serial_user = user;
+    return user;
   endfunction
 
   // Members of a group per user
@@ -905,6 +967,17 @@ module fm_tb;
     end
   endtask
 
+  function automatic void shuffle(ref int items [$]);
+    int other;
+    int value;
+    for (int i = items.size() - 1; i > 0; i--) begin
+      other = random_below(i + 1);
+      value = items[i];
+      items[i] = items[other];
+      items[other] = value;
+    end
+  endfunction
+
   function automatic logic [255:0] members_between(int first, int last);
     logic [255:0] members;
     members = '0;
@@ -1059,10 +1132,10 @@ module fm_tb;
     reg_rst_n = 1'b1;
     #(3.1);
     core_rst_n = 1'b1;
-    while (core_sync2 || core_sync1 || !core_checks) begin
+    while (core_sync2 || core_sync1 || core_sync0 || !core_checks) begin
       @(posedge core_clk);
     end
-    while (reg_sync2 || reg_sync1 || !reg_checks) begin
+    while (reg_sync2 || reg_sync1 || reg_sync0 || !reg_checks) begin
       @(posedge reg_clk);
     end
   endtask
@@ -1457,6 +1530,110 @@ module fm_tb;
     check_quiet();
   endtask
 
+  // Nearly every page held at once and released in many orders, and an
+  // oversize MSDU in every MSDU slot
+  task automatic test_pages();
+    int users [$];
+    int order [$];
+    int waits;
+    int pick;
+    int pages;
+    int pages_left;
+
+    load_stations(20, -1);
+    for (int g = 0; g < USERS; g++) begin
+      load_group(g, members_between(g, g));
+    end
+    load_group(16, members_between(16, 19));
+    report("tables loaded");
+    dma_gating = 1;
+    dma_gap_percent = 0;
+
+    // MSDUs on distinct users fill the buffer, eight more wait for pages, and
+    // the held ones are released in random orders. The first round holds
+    // seven 9-page MSDUs and a 1-page one and releases them newest first.
+    for (int round = 0; round < 6; round++) begin
+      phy_mode = PHY_OFF;
+      plan_auto = 0;
+      users.delete();
+      for (int u = 0; u < USERS; u++) begin
+        users.push_back(u);
+      end
+      shuffle(users);
+      order.delete();
+      pages_left = PAGES;
+      while (pages_left > 0) begin
+        if (round == 0) begin
+          pages = pages_left < MAX_PAGES ? pages_left : MAX_PAGES;
+        end else begin
+          pages = 1 + random_below(MAX_PAGES);
+          if (pages < (pages_left + USERS - order.size() - 1) / (USERS - order.size())) begin
+            pages = (pages_left + USERS - order.size() - 1) / (USERS - order.size());
+          end
+          if (pages > pages_left) begin
+            pages = pages_left;
+          end
+        end
+        send(users[order.size()], (pages - 1) * PAGE_BYTES + 1 + random_below(PAGE_BYTES));
+        order.push_front(users[order.size()]);
+        pages_left -= pages;
+      end
+      wait_walks();
+      reg_check(REG_STATUS);
+      waits = full_buffer_waits;
+      for (int i = 0; i < 8; i++) begin
+        send(random_below(USERS), MAX_LENGTH - random_below(3 * PAGE_BYTES));
+      end
+      wait_cycles(100);
+      if (full_buffer_waits == waits) begin
+        fail("bench: the DMA did not wait with every page in use");
+      end
+      plan_pulses = 1;
+      wait_plan_done();
+      if (round > 0) begin
+        shuffle(order);
+      end
+      phy_order = order;
+      phy_mode = PHY_SERIAL;
+      plan_auto = 1;
+      drain();
+    end
+
+    // long MSDUs faster than a PHY that reads one user at a time
+    for (int i = 0; i < 220; i++) begin
+      pick = random_below(10);
+      if (pick < 3) begin
+        send(random_below(USERS), MAX_LENGTH - random_below(PAGE_BYTES));
+      end else if (pick < 9) begin
+        send(random_below(USERS), 1 + random_below(PAGE_BYTES));
+      end else begin
+        send(random_below(USERS), 1 + random_below(MAX_LENGTH));
+      end
+    end
+    drain(200000);
+    report($sformatf("the DMA waited %0d cycles with every page in use", full_buffer_waits));
+
+    // runs of ordinary and oversize MSDUs, so that every slot takes an
+    // oversize one, with user 3 deferring so that the counts are not zero
+    reg_write(REG_LIMIT + 3, 0);
+    phy_mode = PHY_PPDU;
+    oversize_slots = '0;
+    for (int i = 0; i < 2 * SLOTS; i++) begin
+      if (i % 2 != (i / SLOTS) % 2) begin
+        send(random_below(17), MAX_LENGTH + 1 + random_below(3 * PAGE_BYTES));
+      end else begin
+        send(16, 1 + random_below(300));
+      end
+    end
+    drain();
+    if (oversize_slots != '1) begin
+      fail($sformatf("bench: slots %08h never completed an oversize MSDU", ~oversize_slots));
+    end
+    reg_check(REG_DROPPED);
+    reg_check(REG_USER_DEFER + 3);
+    check_quiet();
+  endtask
+
   // Register reads of both tables and station rewrites during back-to-back walks
   task automatic test_tables();
     logic [31:0] data;
@@ -1712,6 +1889,65 @@ module fm_tb;
     report($sformatf("%0d resets cut a walk, as the sequence entries read back show", walks_cut));
     report($sformatf("core resets found a DMA beat offered %0d times, a completion waiting %0d, a plan in flight %0d, PHY answers due %0d, a register access open %0d",
                      hit_dma, hit_completion, hit_plan, hit_answer, hit_register));
+    test_mode_resets();
+  endtask
+
+  // In test mode the core reset pin bypasses its synchronizer, so the block
+  // enters and leaves reset on the first edge after the pin changes. The
+  // ports may follow the pin at once or on that edge, and the bench checks
+  // them just after it. Once from idle and once in mid-traffic.
+  task automatic test_mode_resets();
+    bit ready_before;
+
+    @(posedge core_clk);
+    #(0.5 * core_period);
+    test_mode = 1'b1;
+    for (int pulse = 0; pulse < 2; pulse++) begin
+      if (pulse == 1) begin
+        for (int i = 0; i < 4; i++) begin
+          send(random_below(3), 1 + random_below(300));
+        end
+        wait_cycles(30 + random_below(300));
+      end
+
+      // pin low between edges
+      @(posedge core_clk);
+      #(0.3 * core_period + 0.001 * random_below(int'(core_period * 500.0)));
+      ready_before = dma_tready;
+      core_pin_time = $realtime;
+      core_rst_n = 1'b0;
+      @(posedge core_clk);
+      #(0.1 * core_period);
+      if (dma_tready || phy_plan_valid || phy_rsp_valid || cpl_valid) begin
+        fail($sformatf("in test mode the ports were not in reset on the first edge after the pin fell: dma_tready %0d phy_plan_valid %0d phy_rsp_valid %0d cpl_valid %0d",
+                       dma_tready, phy_plan_valid, phy_rsp_valid, cpl_valid));
+      end
+      if (pulse == 0 && !ready_before) begin
+        fail("bench: dma_tready was 0 on an idle block before the test-mode reset");
+      end
+      #(100.0);
+
+      // pin high between edges
+      @(posedge core_clk);
+      #(0.6 * core_period);
+      core_pin_time = $realtime;
+      core_rst_n = 1'b1;
+      @(posedge core_clk);
+      #(0.1 * core_period);
+      if (!dma_tready) begin
+        fail("in test mode dma_tready was still 0 on the first edge after the core reset pin rose");
+      end
+      wait_cycles(4);
+      recover_tables();
+      send(random_below(3), 1 + random_below(300));
+      drain();
+    end
+
+    // the synchronizer has long seen the pin high, so leaving test mode changes nothing
+    #(0.5 * core_period);
+    test_mode = 1'b0;
+    check_quiet();
+    report("core resets in test mode took effect on the first edge after the pin changed");
   endtask
 
   // Each reset alone and both together in each cycle of a register transfer
@@ -1795,6 +2031,7 @@ module fm_tb;
       "review": test_review();
       "tables": test_tables();
       "phy": test_phy();
+      "pages": test_pages();
       "resets": test_resets();
       "crossing": test_crossing();
       default: fail({"unknown test ", test_name});
