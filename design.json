@@ -65,6 +65,7 @@
       "+test=review",
       "+test=tables",
       "+test=phy",
+      "+test=pages",
       "+test=resets +seed=1",
       "+test=resets +seed=2",
       "+test=crossing +seed=1",

@@ -14,6 +14,9 @@ module fm_tb;
   localparam int PPDU_GAP = 48;
   localparam int PHY_LATENCY = 4;
 
+  // MSDUs that the page test holds at once, leaving slots for eight that wait
+  localparam int HELD_LIMIT = 24;
+
   // PHY modes
   localparam int PHY_OFF = 0;
   localparam int PHY_PPDU = 1;
@@ -337,7 +340,7 @@ module fm_tb;
   always @(dma_tready or phy_plan_valid or phy_plan_last or phy_plan_symbols or phy_plan_user_valid or phy_plan_user
            or phy_plan_sta or phy_plan_ru or phy_plan_mcs or phy_plan_length or phy_rsp_valid or phy_rsp_user
            or phy_rsp_data or phy_rsp_last or phy_rsp_underrun or cpl_valid or cpl_data) begin
-    if (core_checks && $realtime != core_edge_time && !(test_mode && $realtime == core_pin_time)) begin
+    if (core_checks && $realtime != core_edge_time) begin
       fail($sformatf("a core_clk output changed at %0.3f ns, away from the core_clk edge at %0.3f ns", $realtime, core_edge_time));
     end
   end
@@ -1539,6 +1542,7 @@ module fm_tb;
     int pick;
     int pages;
     int pages_left;
+    int held;
 
     load_stations(20, -1);
     for (int g = 0; g < USERS; g++) begin
@@ -1549,8 +1553,9 @@ module fm_tb;
     dma_gating = 1;
     dma_gap_percent = 0;
 
-    // MSDUs on distinct users fill the buffer, eight more wait for pages, and
-    // the held ones are released in random orders. The first round holds
+    // Up to 24 MSDUs fill the buffer, eight more wait for pages, and the held
+    // ones are released user by user in random orders. Odd rounds hold many
+    // 1-page MSDUs, so that freed pages lie far apart. The first round holds
     // seven 9-page MSDUs and a 1-page one and releases them newest first.
     for (int round = 0; round < 6; round++) begin
       phy_mode = PHY_OFF;
@@ -1561,21 +1566,25 @@ module fm_tb;
       end
       shuffle(users);
       order.delete();
+      held = 0;
       pages_left = PAGES;
       while (pages_left > 0) begin
         if (round == 0) begin
           pages = pages_left < MAX_PAGES ? pages_left : MAX_PAGES;
         end else begin
-          pages = 1 + random_below(MAX_PAGES);
-          if (pages < (pages_left + USERS - order.size() - 1) / (USERS - order.size())) begin
-            pages = (pages_left + USERS - order.size() - 1) / (USERS - order.size());
+          pages = round % 2 == 1 && chance(60) ? 1 : 1 + random_below(MAX_PAGES);
+          if (pages < (pages_left + HELD_LIMIT - held - 1) / (HELD_LIMIT - held)) begin
+            pages = (pages_left + HELD_LIMIT - held - 1) / (HELD_LIMIT - held);
           end
           if (pages > pages_left) begin
             pages = pages_left;
           end
         end
-        send(users[order.size()], (pages - 1) * PAGE_BYTES + 1 + random_below(PAGE_BYTES));
-        order.push_front(users[order.size()]);
+        send(users[held % USERS], (pages - 1) * PAGE_BYTES + 1 + random_below(PAGE_BYTES));
+        if (held < USERS) begin
+          order.push_front(users[held]);
+        end
+        held++;
         pages_left -= pages;
       end
       wait_walks();
@@ -1599,7 +1608,7 @@ module fm_tb;
       drain();
     end
 
-    // long MSDUs faster than a PHY that reads one user at a time
+    // 9-page and 1-page MSDUs, faster than a PHY that reads one user at a time
     for (int i = 0; i < 220; i++) begin
       pick = random_below(10);
       if (pick < 3) begin
@@ -1892,10 +1901,9 @@ module fm_tb;
     test_mode_resets();
   endtask
 
-  // In test mode the core reset pin bypasses its synchronizer, so the block
-  // enters and leaves reset on the first edge after the pin changes. The
-  // ports may follow the pin at once or on that edge, and the bench checks
-  // them just after it. Once from idle and once in mid-traffic.
+  // In test mode the core reset pin bypasses its synchronizer, so ports and
+  // state follow the pin on the first edge after it changes. Once from idle
+  // and once in mid-traffic.
   task automatic test_mode_resets();
     bit ready_before;
 
@@ -1930,7 +1938,6 @@ module fm_tb;
       // pin high between edges
       @(posedge core_clk);
       #(0.6 * core_period);
-      core_pin_time = $realtime;
       core_rst_n = 1'b1;
       @(posedge core_clk);
       #(0.1 * core_period);
