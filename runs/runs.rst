@@ -47,3 +47,11 @@ setup and hold in func mode at SS with 5% OCV, before the clock tree.
      - not routed
      - not run
      - 10,669 um2 cells, 50.3%
+   * - ports from registers, 300 x 150 um (evaluator_count)
+     - detailed placement
+     - +13.5
+     - 0
+     - -280.4
+     - not routed
+     - not run
+     - 10,696 um2 cells, 50.3%
