@@ -432,12 +432,12 @@ module fm_ingress
   logic [SLOTS-1:0] retire_hits;
   logic [SLOTS-1:0] walk_hits;
 
-  assign start_hits = SLOTS'(msdu_take) << next_slot;
-  assign finish_hits = SLOTS'(finish_valid) << finish_slot;
-  assign admit_hits = SLOTS'(event_admit) << event_admit_slot;
-  assign end_hits = SLOTS'(event_end) << event_end_slot;
-  assign release_hits = SLOTS'(event_release) << event_release_slot;
-  assign write_hits = SLOTS'(write_done & write_last) << write_slot;
+  assign start_hits = msdu_take ? SLOTS'(1) << next_slot : '0;
+  assign finish_hits = finish_valid ? SLOTS'(1) << finish_slot : '0;
+  assign admit_hits = event_admit ? SLOTS'(1) << event_admit_slot : '0;
+  assign end_hits = event_end ? SLOTS'(1) << event_end_slot : '0;
+  assign release_hits = event_release ? SLOTS'(1) << event_release_slot : '0;
+  assign write_hits = (write_done & write_last) ? SLOTS'(1) << write_slot : '0;
   assign handover_select = SLOTS'(1) << handover_slot;
   assign handover_hits = handover_select & {SLOTS{handover_step}};
   assign retire_select = SLOTS'(1) << retire_slot;

@@ -189,7 +189,9 @@ module fm_ru_allocator
 
   always_ff @(posedge plan_clk) begin
     base_size <= setup_size;
-    user_rank <= setup_rank;
+    for (int user = 0; user < USERS; user++) begin
+      user_rank[user] <= setup_rank[user];
+    end
     if (user_count == '0) begin
       beat_total <= (BEAT_W+1)'(1);
     end else begin
@@ -314,8 +316,10 @@ module fm_ru_allocator
   end
 
   always_ff @(posedge plan_clk) begin
-    group_symbols_q <= group_symbols;
-    group_user_q <= group_user;
+    for (int group = 0; group < 4; group++) begin
+      group_symbols_q[group] <= group_symbols[group];
+      group_user_q[group] <= group_user[group];
+    end
   end
 
   // Compare tree, longest user
@@ -474,10 +478,19 @@ module fm_ru_allocator
     .gated_clk(record_clk)
   );
 
+  // The control fields have a reset, so they are never unknown at the pins
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      phy_plan_last <= 1'b0;
+      phy_plan_user_valid <= '0;
+    end else if (beat_load) begin
+      phy_plan_last <= ({1'b0, beat} == beat_total - (BEAT_W+1)'(1));
+      phy_plan_user_valid <= lane_valid;
+    end
+  end
+
   always_ff @(posedge record_clk) begin
-    phy_plan_last <= ({1'b0, beat} == beat_total - (BEAT_W+1)'(1));
     phy_plan_symbols <= longest_symbols_q;
-    phy_plan_user_valid <= lane_valid;
     for (int lane = 0; lane < 2; lane++) begin
       phy_plan_user[lane*USER_W +: USER_W] <= lane_user[lane];
       phy_plan_sta[lane*STA_W +: STA_W] <= lane_sta[lane];
