@@ -29,8 +29,8 @@ export CORE_WIDTH CORE_HEIGHT CORE_MARGIN THREADS FLOW_HOME PLATFORM_DIR
 
 OPENROAD = openroad -exit -no_init -threads $(THREADS)
 
-.PHONY: all synth floorplan macros pdn scan place timing check check-fails picture ci clean FORCE
-all: timing check
+.PHONY: all synth floorplan macros pdn scan place cts route final gds timing check check-fails picture layout-picture ci signoff final-check vt-share four-state scan-shift clock-figures clean FORCE
+all: gds
 
 # Input hashes
 # A stage reruns when the content of its inputs changes, not their dates. Its
@@ -80,11 +80,32 @@ $(eval $(call stage,scan,pdn,pdn.odb))
 $(eval $(call stage,global_place,scan,scan.odb))
 $(eval $(call stage,detail_place,global_place,global_place.odb))
 
+$(eval $(call stage,cts,detail_place,detail_place.odb))
+$(eval $(call stage,global_route,cts,cts.odb))
+
+# Detailed routing, antenna check and fill give the final database, which
+# is written before any extraction
+FINAL = $(BUILD)/final
+$(eval $(call stamp,detail_route,$(CORE_WIDTH) $(CORE_HEIGHT) $(CORE_MARGIN),flow/detail_route.tcl flow/load.tcl $(SDC) $(STAMPS)/global_route.sha))
+$(FINAL)/fulmar_mudl.odb: $(STAMPS)/detail_route.sha | $(BUILD)/global_route.odb
+	@mkdir -p $(LOGS) $(REPORTS) $(@D)
+	$(OPENROAD) -log $(LOGS)/detail_route.log flow/detail_route.tcl > $(LOGS)/detail_route.out 2>&1
+	! grep -E "$(NO_MATCH)" $(LOGS)/detail_route.log
+
+# GDS streamed by KLayout with the platform's layer map, cells as instances
+$(eval $(call stamp,gds,,flow/gds.py $(STAMPS)/detail_route.sha))
+$(FINAL)/fulmar_mudl.gds: $(STAMPS)/gds.sha | $(FINAL)/fulmar_mudl.odb
+	klayout -b -r flow/gds.py -rd def_file=$(FINAL)/fulmar_mudl.def -rd gds_file=$@ > $(LOGS)/gds.log 2>&1
+
 floorplan: $(BUILD)/floorplan.odb
 macros: $(BUILD)/macros.odb
 pdn: $(BUILD)/pdn.odb
 scan: $(BUILD)/scan.odb
 place: $(BUILD)/detail_place.odb
+cts: $(BUILD)/cts.odb
+route: $(BUILD)/global_route.odb
+final: $(FINAL)/fulmar_mudl.odb
+gds: $(FINAL)/fulmar_mudl.gds
 
 # Timing at the slow corner with derates
 $(eval $(call stamp,timing,,flow/timing.tcl flow/load.tcl $(SDC) $(STAMPS)/detail_place.sha))
@@ -106,6 +127,9 @@ check-fails: $(BUILD)/detail_place.odb
 picture: $(BUILD)/detail_place.odb
 	QT_QPA_PLATFORM=offscreen $(OPENROAD) -log $(LOGS)/picture.log flow/picture.tcl > /dev/null
 
+layout-picture: $(FINAL)/fulmar_mudl.odb
+	QT_QPA_PLATFORM=offscreen $(OPENROAD) -log $(LOGS)/layout_picture.log flow/layout_picture.tcl > /dev/null
+
 # Continuous integration: the sign-off groups that need no layout, the flow
 # through placement with its checks, and the early sign-off on the placed
 # database
@@ -117,3 +141,33 @@ ci:
 
 clean:
 	rm -rf $(BUILD)/*
+
+# Sign-off
+# Rebuilds every stage to GDS, then runs the sign-off command and the
+# project's own checks. Every check runs even when an earlier one fails, and
+# the target fails if any did. The scripts' command lines are set here.
+SIGNOFF_OUT = $(BUILD)/signoff/full
+SIGNOFF_DB = $(FINAL)/fulmar_mudl.odb
+FOUR_STATE = scripts/four_state.sh
+SCAN_SHIFT = SCAN_DB=$(SIGNOFF_DB) scripts/scan_shift.sh
+CLOCK_FIGURES = CLOCK_SPEF_DIR=$(SIGNOFF_OUT)/parasitics scripts/clock_figures.sh $(SIGNOFF_DB)
+PROJECT_CHECKS = final-check vt-share four-state scan-shift clock-figures
+
+signoff: $(FINAL)/fulmar_mudl.gds
+	@failed=""; \
+	signoff run signoff/fulmar_mudl.toml -j $(THREADS) --out $(SIGNOFF_OUT) || failed="signoff"; \
+	for check in $(PROJECT_CHECKS); do $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
+	echo "make signoff: every check passed"
+
+# Floorplan, scan and utilization targets, and the SLVT share, on the final layout
+final-check: $(SIGNOFF_DB)
+	CHECK_DB=$(SIGNOFF_DB) $(OPENROAD) flow/check_floorplan.tcl | tee $(REPORTS)/check_final.txt
+vt-share: $(SIGNOFF_DB)
+	$(PYTHON_EXE) flow/vt_share.py $(FINAL)/fulmar_mudl.v | tee $(REPORTS)/final_vt.txt
+four-state:
+	$(FOUR_STATE)
+scan-shift: $(SIGNOFF_DB)
+	$(SCAN_SHIFT)
+clock-figures: $(SIGNOFF_DB)
+	$(CLOCK_FIGURES)

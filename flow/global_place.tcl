@@ -8,12 +8,44 @@ buffer_ports -inputs
 
 global_placement -density 0.60 -timing_driven -routability_driven
 
+# PHY output registers by their pins
+# The PHY outputs are timed at the die edge, where the clock's insertion
+# delay counts against their 650 ps budget. Their registers (and the
+# inverter after each QN) move next to their pins on the east edge, so the
+# wire across the die falls inside the cycle, before the register.
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set register_x [expr {[$core xMax] - [ord::microns_to_dbu 3.0]}]
+set moved 0
+foreach bterm [$block getBTerms] {
+  if {![string match phy_* [$bterm getName]] || [$bterm getIoType] ne "OUTPUT"} continue
+  set y [[$bterm getBBox] yCenter]
+  set net [$bterm getNet]
+  while {$net ne "NULL"} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} break
+    $driver setLocation $register_x $y
+    set master [[$driver getMaster] getName]
+    if {[string match SDFH* $master] || [string match DFF* $master]} {
+      incr moved
+      break
+    }
+    if {![regexp {^(INV|BUF)} $master]} break
+    set net [[$driver findITerm A] getNet]
+  }
+}
+puts "PHY output registers moved to their pins: $moved"
+
 # Scan chains
 # Sixteen chains on core_clk, one for each vertical stripe of the core,
 # and one on reg_clk. Each chain runs down the west half of its stripe and
 # back up the east half, so it starts and ends under its pins on the north
 # edge. Every SDFH stage inverts.
-set block [ord::get_db_block]
 
 # The clock that reaches a flop, through any clock gates
 proc clock_root {iterm} {

@@ -1,16 +1,27 @@
 suppress_message STA 1212
 
-# Liberty at the slow corner. Standard cells come first, so the SDC is read
-# in their units (ps, fF) and not in the macros' ns and pF.
-set lib_dir $::env(PLATFORM_DIR)/lib/NLDM
-foreach vt {LVT RVT SLVT} {
-  foreach group {AO INVBUF OA SEQ SIMPLE} {
-    read_liberty [lindex [glob $lib_dir/asap7sc7p5t_${group}_${vt}_SS_nldm_*] 0]
-  }
+# Liberty at the slow corner, and from the clock tree on at the fast corner
+# too, for hold. Standard cells come first, so the SDC is read in their
+# units (ps, fF) and not in the macros' ns and pF. The SRAMs have one
+# typical view, which serves both corners.
+if {![info exists corners]} {
+  set corners {SS}
 }
+if {[llength $corners] > 1} {
+  define_corners {*}$corners
+}
+set lib_dir $::env(PLATFORM_DIR)/lib/NLDM
 set macro_masters {fakeram_256x128 fakeram7_64x256 fakeram_256x64 fakeram7_256x32 fakeregfile_64x64}
-foreach master $macro_masters {
-  read_liberty $lib_dir/$master.lib
+foreach corner $corners {
+  set corner_option [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
+  foreach vt {LVT RVT SLVT} {
+    foreach {group date} {AO 211120.lib.gz INVBUF 220122.lib.gz OA 211120.lib.gz SEQ 220123.lib SIMPLE 211120.lib.gz} {
+      read_liberty {*}$corner_option $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_$date
+    }
+  }
+  foreach master $macro_masters {
+    read_liberty {*}$corner_option $lib_dir/$master.lib
+  }
 }
 
 # Physical views, or the database of the previous stage

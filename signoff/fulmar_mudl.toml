@@ -72,3 +72,33 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched after placement"
+
+# Supply from the parent's bumps, on a 57.6 um grid for each rail and
+# staggered between VDD and VSS. Each bump feeds the M9 strap under its
+# 16 um pad and the M8 strap that crosses it there.
+[power]
+workload = "test=workload"
+sources.VDD = [
+  ["M9", 37.08, 37.08], ["M9", 37.08, 31.08], ["M9", 37.08, 43.08], ["M8", 31.08, 37.08], ["M8", 43.08, 37.08],
+  ["M9", 94.68, 37.08], ["M9", 94.68, 31.08], ["M9", 94.68, 43.08], ["M8", 88.68, 37.08], ["M8", 100.68, 37.08],
+  ["M9", 152.28, 37.08], ["M9", 152.28, 31.08], ["M9", 152.28, 43.08], ["M8", 146.28, 37.08], ["M8", 158.28, 37.08],
+  ["M9", 209.88, 37.08], ["M9", 209.88, 31.08], ["M9", 209.88, 43.08], ["M8", 203.88, 37.08], ["M8", 215.88, 37.08],
+  ["M9", 267.48, 37.08], ["M9", 267.48, 31.08], ["M9", 267.48, 43.08], ["M8", 261.48, 37.08], ["M8", 273.48, 37.08],
+  ["M9", 37.08, 94.68], ["M9", 37.08, 88.68], ["M9", 37.08, 100.68], ["M8", 31.08, 94.68], ["M8", 43.08, 94.68],
+  ["M9", 94.68, 94.68], ["M9", 94.68, 88.68], ["M9", 94.68, 100.68], ["M8", 88.68, 94.68], ["M8", 100.68, 94.68],
+  ["M9", 152.28, 94.68], ["M9", 152.28, 88.68], ["M9", 152.28, 100.68], ["M8", 146.28, 94.68], ["M8", 158.28, 94.68],
+  ["M9", 209.88, 94.68], ["M9", 209.88, 88.68], ["M9", 209.88, 100.68], ["M8", 203.88, 94.68], ["M8", 215.88, 94.68],
+  ["M9", 267.48, 94.68], ["M9", 267.48, 88.68], ["M9", 267.48, 100.68], ["M8", 261.48, 94.68], ["M8", 273.48, 94.68],
+]
+sources.VSS = [
+  ["M9", 62.68, 62.68], ["M9", 62.68, 56.68], ["M9", 62.68, 68.68], ["M8", 56.68, 62.68], ["M8", 68.68, 62.68],
+  ["M9", 120.28, 62.68], ["M9", 120.28, 56.68], ["M9", 120.28, 68.68], ["M8", 114.28, 62.68], ["M8", 126.28, 62.68],
+  ["M9", 177.88, 62.68], ["M9", 177.88, 56.68], ["M9", 177.88, 68.68], ["M8", 171.88, 62.68], ["M8", 183.88, 62.68],
+  ["M9", 235.48, 62.68], ["M9", 235.48, 56.68], ["M9", 235.48, 68.68], ["M8", 229.48, 62.68], ["M8", 241.48, 62.68],
+  ["M9", 293.08, 62.68], ["M9", 293.08, 56.68], ["M9", 293.08, 68.68], ["M8", 287.08, 62.68],
+  ["M9", 62.68, 120.28], ["M9", 62.68, 114.28], ["M9", 62.68, 126.28], ["M8", 56.68, 120.28], ["M8", 68.68, 120.28],
+  ["M9", 120.28, 120.28], ["M9", 120.28, 114.28], ["M9", 120.28, 126.28], ["M8", 114.28, 120.28], ["M8", 126.28, 120.28],
+  ["M9", 177.88, 120.28], ["M9", 177.88, 114.28], ["M9", 177.88, 126.28], ["M8", 171.88, 120.28], ["M8", 183.88, 120.28],
+  ["M9", 235.48, 120.28], ["M9", 235.48, 114.28], ["M9", 235.48, 126.28], ["M8", 229.48, 120.28], ["M8", 241.48, 120.28],
+  ["M9", 293.08, 120.28], ["M9", 293.08, 114.28], ["M9", 293.08, 126.28], ["M8", 287.08, 120.28],
+]
