@@ -29,7 +29,7 @@ export CORE_WIDTH CORE_HEIGHT CORE_MARGIN THREADS FLOW_HOME PLATFORM_DIR
 
 OPENROAD = openroad -exit -no_init -threads $(THREADS)
 
-.PHONY: all synth floorplan macros pdn scan place cts route final gds timing check check-fails picture layout-picture ci signoff final-check vt-share four-state scan-shift clock-figures clean FORCE
+.PHONY: all synth floorplan macros pdn scan place cts route final gds timing check check-fails picture layout-picture ci signoff final-check vt-share four-state scan-shift clock-figures clean FORCE four-state-fails scan-shift-fails clock-figures-fails
 all: gds
 
 # Input hashes
@@ -138,6 +138,9 @@ ci:
 	$(MAKE) place
 	$(MAKE) check check-fails
 	signoff run signoff/fulmar_mudl.toml --early $(BUILD)/detail_place.odb -j $(THREADS) --out $(BUILD)/signoff/early
+	$(MAKE) four-state four-state-fails
+	SCAN_DB=$(BUILD)/detail_place.odb scripts/scan_shift.sh
+	$(MAKE) scan-shift-fails
 
 clean:
 	rm -rf $(BUILD)/*
@@ -171,3 +174,16 @@ scan-shift: $(SIGNOFF_DB)
 	$(SCAN_SHIFT)
 clock-figures: $(SIGNOFF_DB)
 	$(CLOCK_FIGURES)
+
+# Each own check must reject its bad input
+four-state-fails:
+	! scripts/four_state.sh tests/cases/four_state_unreset.patch
+	grep "^FOUR-STATE FAIL cpl_valid unknown" build/checks/four_state/four_state_unreset/four_state.log
+scan-shift-fails: $(BUILD)/detail_place.odb
+	! SCAN_DB=$(BUILD)/detail_place.odb scripts/scan_shift.sh tests/cases/scan_cut_chain.tcl
+	grep "^SCAN SHIFT FAIL chain .* is cut" build/checks/scan/scan_cut_chain/scan_shift.log
+	! SCAN_DB=$(BUILD)/detail_place.odb scripts/scan_shift.sh tests/cases/scan_enable_low.tcl
+	grep "^SCAN SHIFT FAIL chain .* bits wrong" build/checks/scan/scan_enable_low/scan_shift.log
+clock-figures-fails: $(BUILD)/detail_place.odb
+	! scripts/clock_figures.sh $(BUILD)/detail_place.odb tests/cases/clock_slew_limit.sdc
+	grep "^CLOCK FIGURES FAIL core_clk insertion .* at SS" build/checks/clock/detail_place-clock_slew_limit/clock_figures.log
