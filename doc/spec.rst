@@ -450,6 +450,67 @@ their reset registers (3 cycles of ``reg_clk``, 30 ns, and 3 of
 ``phy_plan_valid``, ``phy_rsp_valid``, ``cpl_valid`` and ``reg_ack`` are 0, and
 requests on the PHY ports are ignored.
 
+Floorplan
+---------
+
+The die is 302.18 x 152.28 um with a core of 300.02 x 150.12 um (2:1) and a
+1.08 um margin. Utilization counts the placed standard cells (scan flops,
+taps, clock gates and buffers included, fill excluded) and the macros over
+the core area. The macros take 11,973 um2, so their placement sets the
+routing. Every macro has its signal pins on its west edge on M4, so macros
+face each other in pairs across a logic channel of 14.04 um, the left one
+mirrored (MY) and the right one as drawn (R0). A bank channel carries about
+530 nets, which 14 um of M2 to M7 tracks hold with room for repair.
+
+=========================  =============================================
+region                     content
+=========================  =============================================
+west strip, 16.2 um        ingress and the register port, DMA and
+                           register pins
+north-west, flush north    bitmap and station table facing each other,
+                           sequence table back to back with the station
+                           table and facing east toward the replicator
+south, from the west strip queue cluster: eight columns of two
+                           ``fakeregfile_64x64``, paired across four
+                           channels
+south, east of the queues  payload banks, two facing pairs
+east strip, 36.18 um       staging and the PHY response pipeline, full
+                           height, PHY pins on the east edge
+middle and north           replicator, admission, allocator, crossbar
+=========================  =============================================
+
+Completions, clocks, resets and test pins are on the north edge. Every macro
+has a 1.08 um keep-out, and taps stand at most 25 um apart, with one at each
+end of the short rows in the channels.
+
+Margins
+~~~~~~~
+
+At the die edge a PHY output has ``1176 - 650 - 35 = 491`` ps for the clock
+insertion, the clock-to-output of its register and the wire to the pin.
+PHY outputs come straight from registers placed by their pins, so the
+tree's insertion at the slow corner must stay at or below 280 ps. PHY inputs
+gain the insertion on setup and need about 180 ps of delay for hold at the
+fast corner. DMA inputs have ``1176 - 530 - 35 = 611`` ps after the mean
+clock arrival and go straight into a register.
+
+Power grid
+~~~~~~~~~~
+
+Rails are on M1 and M2. Straps run on M5 and M6 over the standard cells and
+over the macros, whose supply pins are on M4, and a coarse mesh on M8 and M9
+takes the supply in from the parent at the feed points that the integration
+notes give. Signals use M1 to M7. The static drop limit is 3% per rail, with
+6 mW for each payload bank, 5 mW for the bitmap, 4 mW for the station table
+and 2 mW for the sequence table and each queue.
+
+Revision B
+~~~~~~~~~~
+
+Revision B keeps this outline, the pins and the macro placement. Its
+multiple-RU candidates add about 8% of the standard-cell area, which puts it
+near 52% on the same basis, within its 56% ceiling.
+
 Test
 ----
 
