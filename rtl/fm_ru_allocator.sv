@@ -468,16 +468,9 @@ module fm_ru_allocator
     end
   end
 
-  // Record registers, clocked for a beat only
-  logic record_clk;
-
-  fm_clock_gate u_record_clock_gate (
-    .clk(clk),
-    .enable(beat_load),
-    .scan_en(scan_en),
-    .gated_clk(record_clk)
-  );
-
+  // Record registers
+  // These drive the PHY pins, which are timed at the die edge, so they sit on
+  // the free clock: a clock gate would add its delay to the tree's insertion.
   // The control fields have a reset, so they are never unknown at the pins
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -489,14 +482,16 @@ module fm_ru_allocator
     end
   end
 
-  always_ff @(posedge record_clk) begin
-    phy_plan_symbols <= longest_symbols_q;
-    for (int lane = 0; lane < 2; lane++) begin
-      phy_plan_user[lane*USER_W +: USER_W] <= lane_user[lane];
-      phy_plan_sta[lane*STA_W +: STA_W] <= lane_sta[lane];
-      phy_plan_ru[lane*RU_W +: RU_W] <= lane_ru[lane];
-      phy_plan_mcs[lane*MCS_W +: MCS_W] <= lane_mcs[lane];
-      phy_plan_length[lane*LENGTH_W +: LENGTH_W] <= lane_length[lane];
+  always_ff @(posedge clk) begin
+    if (beat_load) begin
+      phy_plan_symbols <= longest_symbols_q;
+      for (int lane = 0; lane < 2; lane++) begin
+        phy_plan_user[lane*USER_W +: USER_W] <= lane_user[lane];
+        phy_plan_sta[lane*STA_W +: STA_W] <= lane_sta[lane];
+        phy_plan_ru[lane*RU_W +: RU_W] <= lane_ru[lane];
+        phy_plan_mcs[lane*MCS_W +: MCS_W] <= lane_mcs[lane];
+        phy_plan_length[lane*LENGTH_W +: LENGTH_W] <= lane_length[lane];
+      end
     end
   end
 
