@@ -2,7 +2,9 @@ Runs
 ====
 
 Each run that decided something has a record beside this table. Timing is
-setup and hold in func mode at SS with 5% OCV, before the clock tree.
+the flow's own, setup and hold in func mode with 5% OCV: at SS with ideal
+clocks before the clock tree, and at SS for setup and SS and FF for hold
+with the built tree after it.
 
 .. list-table::
    :header-rows: 1
@@ -55,3 +57,19 @@ setup and hold in func mode at SS with 5% OCV, before the clock tree.
      - not routed
      - not run
      - 10,696 um2 cells, 50.3%
+   * - clock tree, gates as leaves (clock_tree)
+     - clock tree
+     - -61.5
+     - -965
+     - 0.0
+     - not routed
+     - not run
+     - 73,346 cells, 11,651 um2, 52.5%
+   * - first global route (global_route)
+     - global route
+     - -153.5
+     - -14,708
+     - -187.2 before repair
+     - 0
+     - not run
+     - 52.5% before repair

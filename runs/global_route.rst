@@ -1,0 +1,56 @@
+Global route
+============
+
+The first global route of the clock tree database above (RTL with registered
+ports, 73,346 standard cells, 52.5% utilization). Timing is the flow's own:
+func timing with scan_en left free, 5% OCV (10% on the SRAMs), SS for setup
+and SS and FF for hold, on global-route parasitics.
+
+Congestion
+----------
+
+The router found no overflow after ten extra iterations, in 8.5 minutes on
+8 threads. With a quarter of each layer's tracks held back, usage was::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2              845578        321820           38.06%             0 /  0 /  0
+    M3             1170268        448732           38.34%             0 /  0 /  0
+    M4              905910        314852           34.76%             0 /  0 /  0
+    M5              995235        253783           25.50%             0 /  0 /  0
+    M6              749851        239488           31.94%             0 /  0 /  0
+    M7              810730         75452            9.31%             0 /  0 /  0
+    Total          5477572       1654127           30.20%             0 /  0 /  0
+    [INFO GRT-0018] Total wirelength: 1075899 um
+
+The macro channel mouths, which were the expected risk, route with room:
+M7 is hardly used, and the lower layers stay under 40%.
+
+Timing
+------
+
+On routed wires the slack fell well below the placement estimate, for setup
+and for hold alike::
+
+    worst slack max -585.37
+    worst slack min -187.18
+
+Slew repair (1,115 buffers in 540 nets) and setup repair brought setup to
+-153.5 ps on 245 endpoints, all on the PHY plan outputs and the paths behind
+them::
+
+    final |  143 |  820 |  168 |  3 |  28 | +0.0% | -153.542 | -14707.7 | -16328.9 | 245 | phy_plan_length[9]
+
+Hold repair then found 5,409 endpoints, nearly all scan hops (SI), and ran
+at about 80 endpoints a minute on global-route parasitics::
+
+    [INFO RSZ-0046] Found 5409 endpoints with hold violations.
+       630 |  10 |  94 |  0 | +0.4% | -100.143 | -92704.539 | u_assembler.g_user[14].u_user.low_words[187]$_DFF_P_/SI
+
+We stopped it after eight minutes. The stage now repairs setup only, and
+hold is repaired after the tree. The hold misses on routed wires show that
+the skew between neighbouring registers grows once the clock nets are
+routed, so the next step is to read the clock arrivals on global-route
+parasitics and build the tree against them, rather than to repair hold
+after routing.
+
+Not run in this record: detailed routing, extraction and sign-off.
