@@ -35,11 +35,25 @@ for {set chain 0} {$chain <= 16} {incr chain} {
   lappend excluded -exclude top:[expr {$center - 2.0}]-[expr {$center + 2.0}]
 }
 
-# Signal pins by interface
+# PHY pins, spread over the whole east edge
+# Their registers are placed beside them, so packing the 160 pins into the
+# stretch nearest the logic would crowd those registers into one bin. In
+# name order, plan ports run from the north and data ports below them.
+set east [expr {$margin + $core_width + $margin}]
+set phy_ports [lsort -dictionary [lmap port [get_ports phy_*] {get_name $port}]]
+set phy_pitch [expr {($core_height - 4.0) / [llength $phy_ports]}]
+set index 0
+foreach name $phy_ports {
+  set y [expr {$margin + $core_height - 2.0 - ($index + 0.5) * $phy_pitch}]
+  set y [expr {round($y / 0.048) * 0.048}]
+  place_pin -pin_name $name -layer M4 -location [list $east $y] -pin_size {0.288 0.072} -force_to_die_boundary
+  incr index
+}
+
+# Other signal pins by interface
 set west_split [expr {$margin + 0.68 * $core_height}]
 set_io_pin_constraint -region left:0-$west_split -pin_names [get_ports {dma_*}]
 set_io_pin_constraint -region left:$west_split-* -pin_names [get_ports {reg_req reg_we reg_addr* reg_wdata* reg_ack reg_rdata*}]
-set_io_pin_constraint -region right:* -pin_names [get_ports {phy_*}]
 set north_third [expr {$margin + $core_width / 3.0}]
 set_io_pin_constraint -region top:0-$north_third -pin_names [get_ports {cpl_*}]
 set_io_pin_constraint -region top:$north_third-[expr {2.0 * $north_third}] -pin_names [get_ports {core_clk reg_clk core_rst_n reg_rst_n test_mode scan_en}]
