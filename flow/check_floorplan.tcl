@@ -284,7 +284,7 @@ for {set chain 0} {$chain <= 16} {incr chain} {
   set length 0
   set last ""
   while 1 {
-    set next [next_stage $net 4]
+    set next [next_stage $net 40]
     if {$next eq ""} break
     set name [$next getName]
     if {[dict get $scan_flops $name]} {
@@ -301,7 +301,7 @@ for {set chain 0} {$chain <= 16} {incr chain} {
     set net [[$next findITerm QN] getNet]
     if {$net eq "NULL"} break
   }
-  if {$net eq "NULL" || ![reaches_port $net "scan_out\[$chain\]" 4]} {
+  if {$net eq "NULL" || ![reaches_port $net "scan_out\[$chain\]" 40]} {
     fail "chain $chain does not end at scan_out\[$chain\]"
   }
   if {[string match *sync.stage1* $last]} {

@@ -6,20 +6,21 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 # theirs once the chains drive scan_out.
 buffer_ports -inputs
 
-global_placement -density 0.60 -timing_driven -routability_driven
-
 # PHY output registers by their pins
 # The PHY outputs are timed at the die edge, where the clock's insertion
 # delay counts against their 650 ps budget. Their registers (and the
-# inverter after each QN) move next to their pins on the east edge, so the
-# wire across the die falls inside the cycle, before the register.
+# inverter after each QN) are held next to their pins on the east edge
+# while the rest is placed around them, so the wire across the die falls
+# inside the cycle, before the register. They stand in four columns, so
+# that they do not crowd one bin of the staging strip.
 set block [ord::get_db_block]
 set core [$block getCoreArea]
-set register_x [expr {[$core xMax] - [ord::microns_to_dbu 3.0]}]
 set moved 0
+set held {}
 foreach bterm [$block getBTerms] {
   if {![string match phy_* [$bterm getName]] || [$bterm getIoType] ne "OUTPUT"} continue
   set y [[$bterm getBBox] yCenter]
+  set register_x [expr {[$core xMax] - [ord::microns_to_dbu [expr {3.0 + 4.0 * ($moved % 4)}]]}]
   set net [$bterm getNet]
   while {$net ne "NULL"} {
     set driver ""
@@ -30,6 +31,8 @@ foreach bterm [$block getBTerms] {
     }
     if {$driver eq ""} break
     $driver setLocation $register_x $y
+    $driver setPlacementStatus FIRM
+    lappend held $driver
     set master [[$driver getMaster] getName]
     if {[string match SDFH* $master] || [string match DFF* $master]} {
       incr moved
@@ -39,7 +42,13 @@ foreach bterm [$block getBTerms] {
     set net [[$driver findITerm A] getNet]
   }
 }
-puts "PHY output registers moved to their pins: $moved"
+puts "PHY output registers held by their pins: $moved"
+
+global_placement -density 0.60 -timing_driven -routability_driven
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
+
 
 # Scan chains
 # Sixteen chains on core_clk, one for each vertical stripe of the core,
@@ -83,7 +92,7 @@ proc serpentine {flops} {
   set order [lmap entry [concat $down $up] {lindex $entry 0}]
   # A chain must not end on a synchronizer's first stage
   if {[string match *sync.stage1* [lindex $order end]]} {
-    set order [concat [lrange $order 0 end-2] [lindex $order end] [lindex $order end-1]]
+    set order [list {*}[lrange $order 0 end-2] [lindex $order end] [lindex $order end-1]]
   }
   return $order
 }

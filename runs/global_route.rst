@@ -46,7 +46,22 @@ at about 80 endpoints a minute on global-route parasitics::
     [INFO RSZ-0046] Found 5409 endpoints with hold violations.
        630 |  10 |  94 |  0 | +0.4% | -100.143 | -92704.539 | u_assembler.g_user[14].u_user.low_words[187]$_DFF_P_/SI
 
-We stopped it after eight minutes. The stage now repairs setup only, and
+The tree is the cause. On global-route parasitics the core_clk registers
+arrive at 342 ps on average at SS (293 ps on the placement estimate), and
+the latest at 552 ps. The worst hold path shows a leaf buffer whose routed
+net is far heavier than its estimate::
+
+    90.12    9.14   19.43  138.29 ^ clkbuf_4_11_0_core_clk/Y (BUFx12f_ASAP7_75t_SL)
+    53.09   34.17  185.16  323.45 ^ clkbuf_leaf_142_core_clk/Y (BUFx12f_ASAP7_75t_SL)
+    21.54   46.85  108.42  431.87 ^ u_assembler.g_user[8].u_user.u_gate_low.u_icg_clone_8/GCLK (ICGx3_ASAP7_75t_SL)
+  -187.18   slack (VIOLATED)
+
+That leaf drives gate clones spread over 30 um, and each clone a further
+24 registers, so its routed wire and the gate's own wire add 290 ps at FF
+where the estimate gave about 60. The worst setup paths end on those same
+late gates' scan enables.
+
+We stopped the hold repair after eight minutes. The stage now repairs setup only, and
 hold is repaired after the tree. The hold misses on routed wires show that
 the skew between neighbouring registers grows once the clock nets are
 routed, so the next step is to read the clock arrivals on global-route
