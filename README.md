@@ -9,48 +9,55 @@ OFDMA plan, and the assembler streams each user's words to the PHY. Each MSDU
 gets a completion once its last copy has left. The block is one flat level,
 `fulmar_mudl`, in ASAP7 at 850 MHz, with 23 SRAM macros.
 
-![Trial placement: macros, pins and the placement density map](runs/placement_density.png)
+![Placement: macros, pins and the placement density map](runs/placement_density.png)
 
-*Trial placement of commit 566f8ed, 300.02 x 150.12 um core: queue cluster and
-payload banks along the south edge, tables in the north-west, density from
-dark (empty) to yellow.*
+*Detailed placement of commit 5ba8827 on the 300.02 x 150.12 um core: queue
+cluster and payload banks along the south edge, tables in the north-west, PHY
+pins along the whole east edge, density from dark (empty) to yellow. The
+north-east corner stays nearly empty.*
 
 ## Targets and results
 
 Revision A is not signed off. The figures below come from the runs named, on
 the commit given, and every figure that rests on an SRAM arc uses the kit's
-typical-only macro views and is an estimate.
+typical-only macro views and is an estimate. Placement figures come from
+`make ci` and `make timing` in a clean clone of commit 5ba8827.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| core_clk setup at SS, 5% OCV, 35 ps uncertainty | slack >= 0 | +13.5 ps, before the clock tree, placement parasitics, 280 ps insertion assumed at the PHY pins | `make timing`, 07fa42b |
-| core_clk hold at SS and FF | slack >= 0 | not repaired yet (-280 ps before the tree) | `make timing`, 07fa42b |
-| reg_clk, crossing bounded | one core_clk period, 300 ps uncertainty | met at placement | `make timing`, 07fa42b |
-| port budgets, drivers, loads, derates | as the specification | sdc, constrained and exceptions pass | `signoff --early`, 07fa42b |
-| assembler throughput | >= 1 word per cycle | 1.0 (26,210 words in 26,210 cycles) | bench `+test=workload`, ac99ed9 |
-| plan latency x evaluators | <= 160 | 47 x 2 = 94 | bench `+test=workload`, ac99ed9 |
-| planned size | about 48,000 cells | 55,002 synthesized, 65,947 placed with taps | `make place`, 07fa42b |
-| utilization, revision A | 51% at RTL freeze | 50.3% on 300.02 x 150.12 um (trial outline) | `make check`, 07fa42b |
-| utilization, revision B | <= 56% | not built | |
-| SLVT share | <= 32% of cells | 10.9% at synthesis | `make synth`, 07fa42b |
-| placement density | every region below about 70% | peak 65.9% in 20 um bins | `make check`, 07fa42b |
-| signal routing | M1 to M7 | not routed yet | |
+| core_clk setup at SS, 5% OCV, 35 ps uncertainty | slack >= 0 | +3.1 ps at placement, before the tree, 280 ps insertion assumed at the PHY pins; -153.5 ps after the tree at global route (PHY plan outputs) | `make timing`, 5ba8827; runs/global_route.rst, 904ef37 |
+| core_clk hold at SS and FF | slack >= 0 | 0.0 ps after the tree on placement parasitics; -187 ps on global-route parasitics, not repaired | runs/clock_tree.rst and runs/global_route.rst, 904ef37 |
+| core_clk insertion at SS | <= 280 ps | 293 ps | runs/clock_tree.rst, 904ef37 |
+| port budgets, drivers, loads, derates | as the specification | sdc, constrained and exceptions pass | `signoff --early`, 5ba8827 |
+| assembler throughput | >= 1 word per cycle | 1.0 (26,210 words in 26,210 cycles) | bench `+test=workload`, 5ba8827 |
+| plan latency x evaluators | <= 160 | 47 x 2 = 94 | bench `+test=workload`, 5ba8827 |
+| planned size | about 48,000 cells | 54,958 synthesized, 66,310 placed with taps | `make place`, 5ba8827 |
+| utilization, revision A | 51% at RTL freeze | 50.5% on 300.02 x 150.12 um | `make check`, 5ba8827 |
+| utilization, revision B | <= 56% | not built (about 52% estimated) | |
+| SLVT share | <= 32% of cells | 10.2% at synthesis | `make synth`, 5ba8827 |
+| placement density | every region below about 70% | peak 61.0% in 20 um bins | `make check`, 5ba8827 |
+| global route overflow | none | 0, 30% of tracks in use | runs/global_route.rst, 904ef37 |
+| signal routing | M1 to M7 | M2 to M7 in global route; not detail-routed | |
 | static IR drop | <= 3% per rail | not run | |
-| coverage | 90% of lines and branches | 100% lines, 99.7% branches | `signoff --only coverage`, ac99ed9 |
-| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | `signoff --only mutants`, ac99ed9 |
+| coverage | 90% of lines and branches | 100% lines, 99.7% branches | `signoff --only coverage`, 5ba8827 |
+| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | `signoff --only mutants`, 5ba8827 |
+| scan shift, four-state simulation | every chain flushes, no unknown control output | pass, 17 chains; pass at 1455 ns | `make ci`, 5ba8827 |
 
 ## Closed and open
 
 Closed: the specification, interface and design review (`doc/`), the
-reference model and testbench, the full-size RTL, constraints by mode, and the
+reference model and testbench, the full-size RTL, constraints by mode, the
 flow from synthesis through detailed placement on the designed floorplan,
-with timing met at placement and the floorplan and scan targets checked.
+with timing met at placement and the floorplan and scan targets checked, and
+the project's own scan shift and four-state simulations.
 
-Open: the clock tree, routing, GDS and the full sign-off run, hold repair,
-IR drop, revision B, the outline at RTL freeze (the RTL is not frozen yet),
-and the scan shift and four-state simulations in `make signoff`. One mutant
-survives (the scan enable of the queue-write clock gate inverted), because
-no port can show it in functional mode.
+Open: timing closure after the clock tree (insertion 293 ps against 280,
+setup and hold on routed wires), detailed routing, GDS and the full sign-off
+run with its pending list, IR drop, revision B, and the outline at RTL
+freeze (the RTL is not frozen yet). The stages for the tree, routing and GDS
+and `make signoff` exist but have not yet run to the end. One mutant survives
+(the scan enable of the queue-write clock gate inverted), because no port
+can show it in functional mode.
 
 ## Using it
 
