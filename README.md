@@ -21,27 +21,28 @@ north-east corner stays nearly empty.*
 Revision A is not signed off. The figures below come from the runs named, on
 the commit given, and every figure that rests on an SRAM arc uses the kit's
 typical-only macro views and is an estimate. Placement figures come from
-`make ci` and `make timing` in a clean clone of commit 5ba8827.
+`make ci` and `make timing` in a clean clone of commit f265199 (the layout
+picture is of 5ba8827, before the PHY registers were held by their pins).
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| core_clk setup at SS, 5% OCV, 35 ps uncertainty | slack >= 0 | +3.1 ps at placement, before the tree, 280 ps insertion assumed at the PHY pins; -153.5 ps after the tree at global route (PHY plan outputs) | `make timing`, 5ba8827; runs/global_route.rst, 904ef37 |
+| core_clk setup at SS, 5% OCV, 35 ps uncertainty | slack >= 0 | +18.7 ps at placement, before the tree, 280 ps insertion assumed at the PHY pins; -153.5 ps after the tree at global route (PHY plan outputs) | `make timing`, f265199; runs/global_route.rst, 904ef37 |
 | core_clk hold at SS and FF | slack >= 0 | 0.0 ps after the tree on placement parasitics; -187 ps on global-route parasitics, not repaired | runs/clock_tree.rst and runs/global_route.rst, 904ef37 |
 | core_clk insertion at SS | <= 280 ps | 293 ps | runs/clock_tree.rst, 904ef37 |
-| port budgets, drivers, loads, derates | as the specification | sdc, constrained and exceptions pass | `signoff --early`, 5ba8827 |
-| assembler throughput | >= 1 word per cycle | 1.0 (26,210 words in 26,210 cycles) | bench `+test=workload`, 5ba8827 |
-| plan latency x evaluators | <= 160 | 47 x 2 = 94 | bench `+test=workload`, 5ba8827 |
-| planned size | about 48,000 cells | 54,958 synthesized, 66,310 placed with taps | `make place`, 5ba8827 |
-| utilization, revision A | 51% at RTL freeze | 50.5% on 300.02 x 150.12 um | `make check`, 5ba8827 |
+| port budgets, drivers, loads, derates | as the specification | sdc, constrained and exceptions pass | `signoff --early`, f265199 |
+| assembler throughput | >= 1 word per cycle | 1.0 (26,210 words in 26,210 cycles) | bench `+test=workload`, f265199 |
+| plan latency x evaluators | <= 160 | 47 x 2 = 94 | bench `+test=workload`, f265199 |
+| planned size | about 48,000 cells | 54,958 synthesized, 66,059 placed with taps | `make place`, f265199 |
+| utilization, revision A | 51% at RTL freeze | 50.3% on 300.02 x 150.12 um | `make check`, f265199 |
 | utilization, revision B | <= 56% | not built (about 52% estimated) | |
-| SLVT share | <= 32% of cells | 10.2% at synthesis | `make synth`, 5ba8827 |
-| placement density | every region below about 70% | peak 61.0% in 20 um bins | `make check`, 5ba8827 |
+| SLVT share | <= 32% of cells | 10.2% at synthesis | `make synth`, f265199 |
+| placement density | every region below about 70% | peak 61.2% in 20 um bins | `make check`, f265199 |
 | global route overflow | none | 0, 30% of tracks in use | runs/global_route.rst, 904ef37 |
 | signal routing | M1 to M7 | M2 to M7 in global route; not detail-routed | |
 | static IR drop | <= 3% per rail | not run | |
-| coverage | 90% of lines and branches | 100% lines, 99.7% branches | `signoff --only coverage`, 5ba8827 |
-| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | `signoff --only mutants`, 5ba8827 |
-| scan shift, four-state simulation | every chain flushes, no unknown control output | pass, 17 chains; pass at 1455 ns | `make ci`, 5ba8827 |
+| coverage | 90% of lines and branches | 100% lines, 99.7% branches | `signoff --only coverage`, f265199 |
+| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | `signoff --only mutants`, f265199 |
+| scan shift, four-state simulation | every chain flushes, no unknown control output | pass, 17 chains; pass at 1455 ns | `make ci`, f265199 |
 
 ## Closed and open
 
