@@ -73,3 +73,11 @@ with the built tree after it.
      - 0
      - not run
      - 52.5% before repair
+   * - PHY pins spread, registers held by them (CI run of f265199)
+     - detailed placement
+     - +18.7
+     - 0
+     - -280.8
+     - not routed
+     - not run
+     - 10,691 um2 cells, 50.3%, peak density 61.2%
