@@ -68,4 +68,26 @@ routed, so the next step is to read the clock arrivals on global-route
 parasitics and build the tree against them, rather than to repair hold
 after routing.
 
-Not run in this record: detailed routing, extraction and sign-off.
+Present RTL
+-----------
+
+The full run from synthesis on the present RTL, with the PHY output
+registers held by their pins during placement (peak density 61.2%), gave
+a tree at 298 ps mean arrival at SS (227 to 386 ps) on placement parasitics
+and 7,045 hold buffers. Global routing again found no overflow::
+
+    Total          5477494       1607303           29.34%             0 /  0 /  0
+    [INFO GRT-0018] Total wirelength: 1031745 um
+    [INFO GRT-0303] Global routing runtime = 00:06:17
+
+On routed wires setup was -441.7 ps and hold -171.1 ps. Slew repair (750
+buffers) and setup repair left -80.8 ps (TNS -2,585 ps), with the worst
+on the PHY response data::
+
+    final | 157 | 1272 | 115 | 2 | 27 | +0.0% | -117.220 | -8072.6 | -16057.7 | 683 | phy_rsp_data[35]
+    wns max -80.80
+    worst slack min -164.13
+
+Not run in this record: sign-off. Detailed routing of this database was
+started with the hold misses above unrepaired, to get the first sign-off
+figures.

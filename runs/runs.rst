@@ -81,3 +81,19 @@ with the built tree after it.
      - not routed
      - not run
      - 10,691 um2 cells, 50.3%, peak density 61.2%
+   * - full run on the present RTL, clock tree (global_route)
+     - clock tree
+     - -44.7
+     - -76
+     - -15.1
+     - not routed
+     - not run
+     - 74,028 cells, 11,688 um2, 52.5%
+   * - full run on the present RTL, global route (global_route)
+     - global route
+     - -80.8
+     - -2,585
+     - -164.1, not repaired
+     - 0
+     - not run
+     - 52.5% before repair
