@@ -151,6 +151,8 @@ clean:
 # the target fails if any did. The scripts' command lines are set here.
 SIGNOFF_OUT = $(BUILD)/signoff/full
 SIGNOFF_DB = $(FINAL)/fulmar_mudl.odb
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the figures
+SIGNOFF_FLAGS =
 FOUR_STATE = scripts/four_state.sh
 SCAN_SHIFT = SCAN_DB=$(SIGNOFF_DB) scripts/scan_shift.sh
 CLOCK_FIGURES = CLOCK_SPEF_DIR=$(SIGNOFF_OUT)/parasitics scripts/clock_figures.sh $(SIGNOFF_DB)
@@ -158,7 +160,7 @@ PROJECT_CHECKS = final-check vt-share four-state scan-shift clock-figures
 
 signoff: $(FINAL)/fulmar_mudl.gds
 	@failed=""; \
-	signoff run signoff/fulmar_mudl.toml -j $(THREADS) --out $(SIGNOFF_OUT) || failed="signoff"; \
+	signoff run signoff/fulmar_mudl.toml -j $(THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || failed="signoff"; \
 	for check in $(PROJECT_CHECKS); do $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every check passed"
