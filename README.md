@@ -26,9 +26,9 @@ picture is of 5ba8827, before the PHY registers were held by their pins).
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| core_clk setup at SS, 5% OCV, 35 ps uncertainty | slack >= 0 | +18.7 ps at placement, before the tree, 280 ps insertion assumed at the PHY pins; -153.5 ps after the tree at global route (PHY plan outputs) | `make timing`, f265199; runs/global_route.rst, 904ef37 |
-| core_clk hold at SS and FF | slack >= 0 | 0.0 ps after the tree on placement parasitics; -187 ps on global-route parasitics, not repaired | runs/clock_tree.rst and runs/global_route.rst, 904ef37 |
-| core_clk insertion at SS | <= 280 ps | 293 ps | runs/clock_tree.rst, 904ef37 |
+| core_clk setup at SS, 5% OCV, 35 ps uncertainty | slack >= 0 | +18.7 ps at placement, before the tree, 280 ps insertion assumed at the PHY pins; -80.8 ps (TNS -2,585 ps) after the tree at global route, worst on the PHY response data | `make timing`, f265199; runs/global_route.rst, 2b1ca50 |
+| core_clk hold at SS and FF | slack >= 0 | -15.1 ps after the tree on placement parasitics; -164.1 ps on global-route parasitics, not repaired | runs/global_route.rst, 2b1ca50 |
+| core_clk insertion at SS | <= 280 ps | 298 ps mean at SS (227 to 386 ps) | runs/global_route.rst, 2b1ca50 |
 | port budgets, drivers, loads, derates | as the specification | sdc, constrained and exceptions pass | `signoff --early`, f265199 |
 | assembler throughput | >= 1 word per cycle | 1.0 (26,210 words in 26,210 cycles) | bench `+test=workload`, f265199 |
 | plan latency x evaluators | <= 160 | 47 x 2 = 94 | bench `+test=workload`, f265199 |
@@ -37,7 +37,7 @@ picture is of 5ba8827, before the PHY registers were held by their pins).
 | utilization, revision B | <= 56% | not built (about 52% estimated) | |
 | SLVT share | <= 32% of cells | 10.2% at synthesis | `make synth`, f265199 |
 | placement density | every region below about 70% | peak 61.2% in 20 um bins | `make check`, f265199 |
-| global route overflow | none | 0, 30% of tracks in use | runs/global_route.rst, 904ef37 |
+| global route overflow | none | 0, 29% of tracks in use | runs/global_route.rst, 2b1ca50 |
 | signal routing | M1 to M7 | M2 to M7 in global route; not detail-routed | |
 | static IR drop | <= 3% per rail | not run | |
 | coverage | 90% of lines and branches | 100% lines, 99.7% branches | `signoff --only coverage`, f265199 |
@@ -52,7 +52,7 @@ flow from synthesis through detailed placement on the designed floorplan,
 with timing met at placement and the floorplan and scan targets checked, and
 the project's own scan shift and four-state simulations.
 
-Open: timing closure after the clock tree (insertion 293 ps against 280,
+Open: timing closure after the clock tree (insertion 298 ps against 280,
 setup and hold on routed wires), detailed routing, GDS and the full sign-off
 run with its pending list, IR drop, revision B, and the outline at RTL
 freeze (the RTL is not frozen yet). The stages for the tree, routing and GDS
