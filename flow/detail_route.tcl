@@ -4,8 +4,7 @@ set previous_db build/global_route.odb
 source flow/load.tcl
 set_routing_layers -signal M2-M7 -clock M4-M7
 
-detailed_route -output_drc build/reports/route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 \
-  -droute_end_iter 64 -verbose 1
+detailed_route -output_drc build/reports/route_drc.rpt -droute_end_iter 64 -verbose 1
 check_antennas -report_file build/reports/antennas.txt
 
 # Every gap in the rows gets a filler cell. Decaps would need routing
