@@ -404,5 +404,4 @@ module fm_assembler
     phy_rsp_underrun <= format_underrun;
   end
 
-
 endmodule

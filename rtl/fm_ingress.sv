@@ -106,7 +106,6 @@ module fm_ingress
   endfunction
 
   // Stream position
-  logic stream_ready;
   logic beat_take;
   logic msdu_start;
   logic [BEAT_W-1:0] beat_index;
@@ -321,7 +320,6 @@ module fm_ingress
   assign stream_ready_next = rst | (~next_skid_valid & ~(next_msdu_start & slots_out) & ~(next_page_start & pages_out));
 
   always_ff @(posedge clk) begin
-    stream_ready <= stream_ready_next;
     dma_tready <= stream_ready_next & ~rst_next;
   end
 

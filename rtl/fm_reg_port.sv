@@ -99,7 +99,6 @@ module fm_reg_port
     reg_rdata <= response_data;
   end
 
-
   // core_clk side
   // The request synchronizer has no reset either. During a core reset the
   // acknowledge level stays up for as long as the request does, so an access

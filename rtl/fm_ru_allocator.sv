@@ -471,7 +471,7 @@ module fm_ru_allocator
   // Record registers
   // These drive the PHY pins, which are timed at the die edge, so they sit on
   // the free clock: a clock gate would add its delay to the tree's insertion.
-  // The control fields have a reset, so they are never unknown at the pins
+  // The control fields have a reset, so they are never unknown at the pins.
   always_ff @(posedge clk) begin
     if (rst) begin
       phy_plan_last <= 1'b0;
