@@ -371,10 +371,12 @@ Known limits
 ------------
 
 The third closure run (run record "Third closure run") built final
-layouts of both revisions with 0 router and 0 DRC violations, and both
-passed the sign-off command on them (not as release runs). Our own clock
-figures and placement density targets are not met; every open item is in
-the README and in the pending list of the sign-off configuration.
+layouts of both revisions with 0 router and 0 DRC violations. Release 1.0
+(commit d1a7f50, run record "Release 1.0 sign-off runs") passed the
+sign-off command's plain bars on them in both revisions, and failed its
+release bars in both on the rtl check alone. Our own clock figures and
+placement density targets are not met; every open item is in the README
+and in the pending list of the sign-off configuration.
 
 .. list-table:: Revision A
    :header-rows: 1
@@ -402,10 +404,20 @@ the README and in the pending list of the sign-off configuration.
    * - SRAM layout
      - the five SRAM cells, placed 23 times, are empty in the GDS
      - The kit's SRAM models have no layout.
+   * - RTL equivalence
+     - 7 of 55,592 compare points not proved (RU allocator registers
+       ``free_positions``, ``grown_span``, ``user_rank``)
+     - Sign-off's rtl check rests them on random cycles and passes at its
+       plain bars; its release bars want a full proof and fail. The
+       synthesized structure of those next-state cones is what the proof
+       does not settle; equivalence with the synthesized netlist (equiv)
+       is proved in full.
    * - mutants
      - 1 of 30 survives
      - The survivor inverts the scan enable of the queue-write clock
-       gate, which no port shows in functional mode.
+       gate, which no port shows in functional mode: the registers behind
+       the gate reach only the queue macros' write data and a write select
+       that ``broadcast_valid`` qualifies.
    * - size
      - 55,019 cells synthesized, 67,263 in the final layout, against about
        48,000 planned
@@ -429,6 +441,10 @@ the README and in the pending list of the sign-off configuration.
      - 51.0% placed, 54.4% final, against 56%
      - Measured by the floorplan check on revision B's placed and final
        databases.
+   * - RTL equivalence
+     - 6 of 55,600 compare points not proved (RU allocator registers)
+     - As in revision A: the rtl check passes at the plain bars and fails
+       at the release bars.
    * - CONTROL register
      - address 0x008, bit 0 ``MRU_ENABLE``, reset 0
      - The units are off after every core reset, and every plan is then

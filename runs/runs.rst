@@ -371,3 +371,35 @@ with the built tree after it.
      - 0
      - 0 router and 0 DRC violations
      - 7 registers to RVT; 54.4%; density 73.6% and clock figures open
+   * - release 1.0, revision A, make signoff at d1a7f50 (release_1.0)
+     - sign-off: SIGNOFF PASS, 28 passed
+     - +0.62 (SS, sign-off)
+     - 0
+     - +1.60 (FF)
+     - 0
+     - 0 router and 0 DRC violations
+     - 54.5%; our final-check (72.9%) and clock-figures (343.3 ps) fail
+   * - release 1.0, revision B, make signoff at d1a7f50 (release_1.0)
+     - sign-off: SIGNOFF PASS, 29 passed
+     - +8.30 (SS, sign-off)
+     - 0
+     - +1.11 (FF)
+     - 0
+     - 0 router and 0 DRC violations
+     - 54.4%; our revb-final-check (73.6%) and revb-clock-figures (339.8 ps) fail
+   * - release 1.0, revision A, signoff --release at d1a7f50 (release_1.0)
+     - sign-off: SIGNOFF FAIL, 27 passed
+     - +0.62 (SS, sign-off)
+     - 0
+     - +1.60 (FF)
+     - 0
+     - drc pass
+     - rtl failed: 7 allocator points not proved
+   * - release 1.0, revision B, signoff --release at d1a7f50 (release_1.0)
+     - sign-off: SIGNOFF FAIL, 28 passed
+     - +8.30 (SS, sign-off)
+     - 0
+     - +1.11 (FF)
+     - 0
+     - drc pass
+     - rtl failed: 6 allocator points not proved; a first run killed for memory

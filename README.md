@@ -21,17 +21,21 @@ The routed picture is runs/routed_layout.png, the drop map runs/ir_map.png
 
 ## Status
 
-Both revisions are signed off by the sign-off command: `signoff run` on
-the third closure run's final layouts gave `SIGNOFF PASS fulmar_mudl: 27
-passed` and `SIGNOFF PASS fulmar_mudl-revb: 28 passed` (not applicable:
-lock outside the project's checkout, antenna, rebuilt, levels, faults,
-record; revision A also frozen). These were not `--release` runs, and
-Release 1.0 below is still 689e504.
+Release 1.0 is commit d1a7f50 (section "Release 1.0" below). At it,
+`make signoff` of a clean clone, resumed from a build folder whose content
+stamps all held at d1a7f50, gave `SIGNOFF PASS fulmar_mudl: 28 passed` and
+`SIGNOFF PASS fulmar_mudl-revb: 29 passed` (not applicable: lock outside
+the project's checkout, antenna, rebuilt, levels, faults; revision A also
+frozen). At the release bars (`signoff run ... --release`) both revisions
+give SIGNOFF FAIL on rtl alone: the plain runs prove all but 7 (A) and 6
+(B) register next states of the RU allocator and rest those on random
+cycles, which the release bars do not accept. Neither revision is signed
+off at the release bars.
 
-Figures below come from the third closure run (runs/closure_run_3.rst),
-the flow of ca17d3b, on the final layouts of both revisions: 0 router and
-0 DRC violations, hold trimmed on the routed database, and sign-off runs
-(`signoff run ... --record`) with the pending list of this commit.
+Figures below come from that `make signoff` run (runs/release_1.0.rst), on
+the final layouts of the third closure run (runs/closure_run_3.rst, the
+flow of ca17d3b): 0 router and 0 DRC violations, hold trimmed on the
+routed database.
 
 Our own targets are not all met, and each miss stands in `signoff/pending`
 with its figure and cause: the clock figures (latest register at 343.3 ps
@@ -46,11 +50,11 @@ shapes and vias (0 differences).
 
 ## Targets and results
 
-Sign-off figures come from `signoff run ... --record` on the trimmed final
-layouts of the third closure run (flow of ca17d3b: revision A's clone of
-the closure run, resumed at the eco stage; revision B from its routed
-database; runs/closure_run_3.rst). Figures that rest on an SRAM arc use
-the kit's typical-only macro views and are estimates.
+Sign-off figures come from the sign-off runs of `make signoff` at
+d1a7f50 (runs/release_1.0.rst) on the trimmed final layouts of the third
+closure run (flow of ca17d3b; runs/closure_run_3.rst); the `--record` runs
+of that run record gave the same figures. Figures that rest on an SRAM arc
+use the kit's typical-only macro views and are estimates.
 
 | target | limit | revision A | revision B |
 |---|---|---|---|
@@ -66,9 +70,9 @@ the kit's typical-only macro views and are estimates.
 | planned size | corrected to the design (doc/spec.rst, Sizes) | 55,019 synthesized, 67,263 placed | 55,245 synthesized, 67,362 placed |
 | utilization | <= 56% | 54.5% final | 54.4% final |
 | placement density | <= 70% in every 20 um bin | 72.9% in one bin (open, three attempts) | 73.6% in one bin (open) |
-| SLVT share | <= 32% of cells | 8.9% (`make vt-share`) | 8.9% (`make revb-vt-share`, untrimmed layout) |
+| SLVT share | <= 32% of cells | 8.9% (`make vt-share`) | 8.9% (`make revb-vt-share`) |
 | routing | no overflow, no violation | 0 overflow at global route; 0 router, 0 DRC markers; lvs passes | the same |
-| logic equivalence | final netlist equals synthesis and RTL | equiv and rtl pass | equiv and rtl pass |
+| logic equivalence | final netlist equals synthesis and RTL | equiv passes; rtl passes with 7 of 55,592 points on random cycles, fails at the release bars (open) | equiv passes; rtl passes with 6 of 55,600 points on random cycles, fails at the release bars (open) |
 | coverage | 90% of lines and branches | 100% of lines, 99.7% of branches | 100%, 99.7% |
 | mutants | 26 of 30, 14 of 20 in control | 29 of 30 | 29 of 30 |
 | scan shift, four-state | every chain flushes, no unknown control output | 17 chains pass; pass at 1455.2 ns | 17 chains pass |
@@ -96,18 +100,30 @@ Open, each in `signoff/pending`:
   placer target reached 67.6% at global route but lost setup, a partial
   blockage moved the peak to the next bin, and fewer clock-gate clones
   gave their room to hold buffers.
+- The rtl check at the release bars, in both revisions: 7 (A) and 6 (B)
+  register next states of the RU allocator (`free_positions`,
+  `grown_span`, `user_rank`) are not proved and rest on random cycles,
+  which the plain runs accept with a note and the release bars do not
+  (runs/release_1.0.rst). The fix on our side is a synthesis that keeps
+  flip-flop names and structure, which changes both netlists and needs a
+  full layout run of each; it was not made. Revision A's rtl failure in
+  the third closure run's untrimmed sign-off had the same figures (1,333
+  registers, 40 macro inputs).
 - One mutant survives in both revisions (the scan enable of the
-  queue-write clock gate inverted): no port shows it in functional mode,
-  and sign-off's bench rules forbid a bench from reaching inside the
-  design.
-- Revision A's rtl check failed once, in the untrimmed layout's run that
-  our memory guard had paused for an hour, while equiv passed; alone on the
-  same layout, and in the trimmed layout's run, it passed. The cause of
-  that one failure is not known.
-- Hand-off views of the third closure run's layouts were not built
-  (`make views` builds them; the closure run's views passed their check).
-- Release 1.0 (below) is still 689e504; nothing after it has had a
-  release run.
+  queue-write clock gate inverted, which holds the gate open while no queue
+  is written). The registers behind that gate feed only the queue macros'
+  write data and a one-hot write select that `broadcast_valid` qualifies,
+  so the mutant changes the macros' data pins only in cycles with no
+  write, and no port shows it. Sign-off's mutants check simulates
+  Yosys's netlist of the mutated RTL (`mutants/mutated.v`), which carries
+  no assertion, and its bench rules forbid a bench from reaching inside
+  the design, so the gate assertion that would show it has no place to
+  act. Not mended.
+- Stamps hash the `sha256sum` listing of a stage's inputs, which names each
+  file by its path, the build folder's stamps included: a build folder
+  moved or reached under another name rebuilds from the first stage whose
+  listing names it. Revision B's release build needed its stamps computed
+  again and its outputs' dates set after them (runs/release_1.0.rst).
 
 ## Using it
 
@@ -154,33 +170,26 @@ revision A. Each of them is seen to reject a bad input from `tests/cases/`.
 
 ## Release 1.0
 
-Release 1.0 is commit 689e504: the RTL, revision B's patches, the flow,
-the constraints, both sign-off configurations and the pending list as they
-were then. Of the commits after it, 66cd0e7, c736a9a, 61e881c and 22979f9
-change the flow (repair before global route, slew repair and
-double-spacing routing in the eco stage, the eco route from the guides),
-and 9c1237f restructures the eco stage's reroute list without changing its
-edits. The third closure run used that flow (figures above); it was not a
-release run, so the release's own figures below are still those of
-689e504, and a `make signoff` at main rebuilds both revisions with the new
-stages. The other commits add records, documents and pending rows.
+Release 1.0 is commit d1a7f50: the RTL, revision B's patches, the flow of
+ca17d3b (the eco stage, the route from the guides and the hold trim), the
+constraints, both sign-off configurations and the pending list as they are
+there. Later commits add records and documents only.
 
-The release's figures:
+`make signoff` ran in a clone of main at d1a7f50 with no local change. Its
+build folder held the third closure run's final layouts of both revisions,
+and every stage's content stamp, recomputed at d1a7f50, equalled the
+stored one, so no stage was rebuilt; revision B's folder was linked in and
+its stamps recomputed under the new name (runs/release_1.0.rst, "Build
+folder"). `signoff run ... --release` ran once on each level in the same
+clone; revision B's first release run was killed by the out-of-memory
+killer with no verdict and was run again. The lock, which the clone
+cannot see, passed in the project's checkout at d1a7f50.
 
-Revision A's figures come from the closure run, `make signoff` of a clean
-clone resumed at stage boundaries (placement from 14b477f, tree and global
-route from 25143b6, detailed route onwards from fb993b7). No input of any
-revision A stage changed between fb993b7 and 689e504, so each stage's
-content stamp holds at the release commit. `signoff run --release` at
-689e504 (runs/release_1.0.rst):
+| revision | make signoff | --release | pending rows | signed off |
+|---|---|---|---|---|
+| A | SIGNOFF PASS, 28 passed; our final-check (density 72.9%) and clock-figures (343.3 ps) fail | SIGNOFF FAIL, 27 passed, rtl failed (7 allocator points rest on random cycles) | clock-figures, final-check | at the plain bars yes; at the release bars no |
+| B | SIGNOFF PASS, 29 passed; our revb-final-check (73.6%) and revb-clock-figures (339.8 ps) fail | SIGNOFF FAIL, 28 passed, rtl failed (6 allocator points) | revb-clock-figures, revb-final-check | at the plain bars yes; at the release bars no |
 
-| revision | verdict | pending rows | signed off |
-|---|---|---|---|
-| A | SIGNOFF FAIL: 27 passed, electrical failed (2 data pins over 320 ps, worst 394.6 ps) | electrical slew, clock figures (358.2 ps), final check (density 73.0%) | no |
-| B | SIGNOFF FAIL: 5 passed (size, design, bench, coverage, mutants), every layout check failed for want of a final layout | 25 rows, one for each check that needs the final layout or netlist | no |
-
-The closure run's own sign-off, made before the pending list was renewed,
-gave 23 passed, electrical open, and failures only on rows under which
-nothing failed any more. The release run shows every check but electrical
-passing with the renewed list, so a plain run would end SIGNOFF OPEN. No
-plain run was made with it.
+An earlier release candidate, 689e504, gave SIGNOFF FAIL at the release
+bars in both revisions (A: electrical; B: no final layout then); its record
+is kept in runs/release_1.0.rst.
