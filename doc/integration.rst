@@ -361,6 +361,14 @@ model keeps only the late clock-to-output delay, so hold at outputs reads
 which a slower driver slew at the pin does not move (about 10 ps). Shift
 mode has no Liberty model.
 
+On Release 1.0's final layouts (``make views`` at commit d1a7f50), the
+views check timed ten port paths of the interfaces, setup and hold, through
+the LEF and each Liberty model in a fresh session, and each was within
+12 ps of the database's own timing at SS, TT and FF, in both revisions.
+Given the SS model in the FF model's place (``make views-check-fails``,
+tests/cases/views_slow_in_fast.tcl), the same check failed with 19 of its
+20 comparisons off at FF on revision A's views.
+
 Each SDC stands alone. It gives the budgets against a register of the block
 near the mean arrival (``-reference_pin``) and lists the mean arrivals at
 its end. A parent that times the block from its pins with ideal clocks adds

@@ -77,7 +77,7 @@ use the kit's typical-only macro views and are estimates.
 | mutants | 26 of 30, 14 of 20 in control | 29 of 30 | 29 of 30 |
 | scan shift, four-state | every chain flushes, no unknown control output | 17 chains pass; pass at 1455.2 ns | 17 chains pass |
 | frozen design | revision A's outline, pins, macros, grid | - | 0 differences against revision A's final layout |
-| hand-off views | each view timed against the block | every corner within 12 ps on the closure run's layout; not rebuilt on the third | not built |
+| hand-off views | each view timed against the block | 10 port paths, setup and hold, within 12 ps of the database at SS, TT and FF (`make views` at d1a7f50) | the same, within 12 ps |
 
 ## Closed and open
 
