@@ -115,6 +115,14 @@ Revision A's rtl failure in the third closure run's untrimmed sign-off, in
 a run that our memory guard had paused for an hour, had the same figures
 (1,333 registers, 40 macro inputs).
 
+The same check alone (``--only rtl``, plain bars, a configuration that
+differs from revision A's only in the database) on revision A's
+detailed-placement database, before the tree and any repair, and on its
+routed database before the eco stage, listed the same 7 points, in
+identical points lists. The structure that the proof does not settle comes
+from synthesis, not from the layout's repairs, the eco stage or the hold
+trim.
+
 The cause on our side is the seven next-state cones of the allocator that
 the proof does not settle on the synthesized structure. The command's
 guidance is that proofs are quicker when flip-flops keep their names

@@ -104,9 +104,10 @@ Open, each in `signoff/pending`:
   register next states of the RU allocator (`free_positions`,
   `grown_span`, `user_rank`) are not proved and rest on random cycles,
   which the plain runs accept with a note and the release bars do not
-  (runs/release_1.0.rst). The fix on our side is a synthesis that keeps
-  flip-flop names and structure, which changes both netlists and needs a
-  full layout run of each; it was not made. Revision A's rtl failure in
+  (runs/release_1.0.rst). The same 7 points stay unproved on revision A's
+  placed database, before the tree and any repair, so the structure comes
+  from synthesis. A synthesis that the proof settles changes both netlists
+  and needs a full layout run of each; it was not made. Revision A's rtl failure in
   the third closure run's untrimmed sign-off had the same figures (1,333
   registers, 40 macro inputs).
 - One mutant survives in both revisions (the scan enable of the
