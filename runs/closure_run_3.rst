@@ -188,8 +188,19 @@ at FF::
 In the flow's timing of revision A's trimmed database in a fresh session,
 the worst setup slack stayed +0.62 ps (u_assembler.hit[1], as before);
 the trim session's own closing report printed -553.35 ps, which a fresh
-session did not reproduce and which we have not explained. Both trimmed
-layouts were then signed off again.
+session did not reproduce. Both trimmed layouts were then signed off again.
+
+A later probe repeated the trim on revision A's eco database in a scratch
+folder (the stage's script, with the database write replaced by reports)
+and printed -553.35 ps again from ``report_worst_slack -max``. In the same
+session, ``find_timing_paths`` for each of SS, TT and FF and for all
+scenes together, and ``report_checks -slack_max -0.001``, found no path
+under +0.62 ps (u_assembler.hit[1] at SS, as in sign-off). A session that
+made one of the three swaps alone, without the trim's path searches,
+printed +0.62 ps from ``report_worst_slack``. So the figure is the
+worst-slack query's alone, after the trim's searches, and no path backs it;
+why the query returns it was not found. The stage's decisions rest on
+per-path slacks, not on that query.
 
 The sign-off runs of the trimmed layouts (flow of ca17d3b, ``--record``,
 -j 7 each, side by side, nothing paused), with the pending list renewed::
