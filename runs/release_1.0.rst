@@ -124,7 +124,14 @@ from synthesis, not from the layout's repairs, the eco stage or the hold
 trim.
 
 The cause on our side is the seven next-state cones of the allocator that
-the proof does not settle on the synthesized structure. The command's
+the proof does not settle on the synthesized structure. Read from the RTL,
+each of them is built on a population count of the valid users:
+``user_rank`` is the count of valid users below each user
+(``$countones`` of a masked ``user_valid``), ``free_positions`` starts
+from the plan's position count less the count of valid users, and
+``grown_span`` grows only while ``free_positions`` allows it. Synthesis rebuilds those counts as adder
+trees of its own, and equivalence of two differently built counts is a
+hard case for a SAT-based proof. The command's
 guidance is that proofs are quicker when flip-flops keep their names
 through synthesis. Changing synthesis changes the netlist of both
 revisions, so it needs a full layout run of each; it was not made here.
