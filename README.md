@@ -90,7 +90,8 @@ current, the electrical class (second attempt: slew repair on sign-off's
 extraction and the slowest nets at double spacing), and hold (the trim
 swapped 3 and 7 launching registers to RVT; hold at FF +1.60 ps in A and +1.11 ps in B).
 
-Open, each in `signoff/pending`:
+Open (the first two stand in `signoff/pending`; the others are not rows
+that the sign-off command reads):
 
 - Clock figures: the latest register at 343.3 ps (A) and 339.8 ps (B)
   against 280 ps, after three recorded attempts (runs/clock_tree_2.rst).
@@ -125,6 +126,17 @@ Open, each in `signoff/pending`:
   moved or reached under another name rebuilds from the first stage whose
   listing names it. Revision B's release build needed its stamps computed
   again and its outputs' dates set after them (runs/release_1.0.rst).
+- Release 1.0's `make signoff` resumed from a build folder whose stamps
+  held; a rebuild of both revisions from an empty build folder (about four
+  routes of over an hour each) was not run at d1a7f50.
+- Weaknesses in the scripts, not mended: `flow/hold_trim.tcl` repeats the
+  footprint and pin procedures of `flow/eco.tcl`, and the sign-off
+  configurations of the routed and the eco databases are two copies of one
+  (both are stage inputs, so an edit would change stamps that the
+  release's layouts hold); the extraction recipes in the Makefile and
+  `flow/revb.mk` are also two copies of one (kept as the release ran
+  them); and the hold trim's closing `report_worst_slack` printed
+  -553.35 ps that no path in any scene backs (runs/closure_run_3.rst).
 
 ## Using it
 
