@@ -403,3 +403,35 @@ with the built tree after it.
      - 0
      - drc pass
      - rtl failed: 6 allocator points not proved; a first run killed for memory
+   * - release 1.0, make views of both revisions at d1a7f50 (release_1.0 is the layout's record)
+     - hand-off views
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not run
+     - views check within 12 ps at SS, TT, FF in both; rejects the slow model at FF (19 differences)
+   * - revision A, rtl alone on the placed and on the routed database, d1a7f50 (release_1.0)
+     - sign-off, --only rtl
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not run
+     - the same 7 allocator points on random cycles as the final layout
+   * - revision A synthesized with ABC_AREA=1, RTL and flow of d1a7f50, to the floorplan, rtl alone (release_1.0)
+     - floorplan
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not run
+     - 61,415 cells; the same 7 allocator points on random cycles
+   * - revision A, hold trim repeated in a scratch folder (closure_run_3)
+     - hold trim
+     - +0.62 (SS, every path); the worst-slack query -553.35
+     - 0
+     - +1.60 (FF)
+     - 0
+     - not run
+     - 3 swaps, as in the stage
