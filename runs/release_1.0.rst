@@ -112,8 +112,11 @@ that run's folder was not kept, so whether all of its points were proved
 then is not known.
 
 Revision A's rtl failure in the third closure run's untrimmed sign-off, in
-a run that our memory guard had paused for an hour, had the same figures
-(1,333 registers, 40 macro inputs).
+a ``--record`` run that the release bars did not govern and that our memory
+guard had paused for an hour, had the same figures (1,333 registers, 40
+macro inputs). Why that run went on to the second reading is not known;
+the same layout's rtl check alone, and the trimmed layout's ``--record``
+run, passed with the note.
 
 The same check alone (``--only rtl``, plain bars, a configuration that
 differs from revision A's only in the database) on revision A's

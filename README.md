@@ -108,9 +108,11 @@ that the sign-off command reads):
   (runs/release_1.0.rst). The same 7 points stay unproved on revision A's
   placed database, before the tree and any repair, so the structure comes
   from synthesis. A synthesis that the proof settles changes both netlists
-  and needs a full layout run of each; it was not made. Revision A's rtl failure in
-  the third closure run's untrimmed sign-off had the same figures (1,333
-  registers, 40 macro inputs).
+  and needs a full layout run of each; it was not made. Revision A's rtl
+  failure in the third closure run's untrimmed sign-off, a `--record` run
+  that the release bars did not govern, had the same figures (1,333
+  registers, 40 macro inputs); why that run went on to the second reading
+  is not known.
 - One mutant survives in both revisions (the scan enable of the
   queue-write clock gate inverted, which holds the gate open while no queue
   is written). The registers behind that gate feed only the queue macros'
