@@ -383,8 +383,8 @@ layouts of both revisions with 0 router and 0 DRC violations. Release 1.0
 (commit d1a7f50, run record "Release 1.0 sign-off runs") passed the
 sign-off command's plain bars on them in both revisions, and failed its
 release bars in both on the rtl check alone. Our own clock figures and
-placement density targets are not met; every open item is in the README
-and in the pending list of the sign-off configuration.
+placement density targets are not met, and stand in the pending list of
+the sign-off configuration; every open item is listed in the README.
 
 .. list-table:: Revision A
    :header-rows: 1
