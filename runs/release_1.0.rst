@@ -132,18 +132,20 @@ each of them is built on a population count of the valid users:
 ``user_rank`` is the count of valid users below each user
 (``$countones`` of a masked ``user_valid``), ``free_positions`` starts
 from the plan's position count less the count of valid users, and
-``grown_span`` grows only while ``free_positions`` allows it. Synthesis rebuilds those counts as adder
-trees of its own, and equivalence of two differently built counts is a
-hard case for a SAT-based proof.
+``grown_span`` grows only while ``free_positions`` allows it. Synthesis
+rebuilds those counts as adder trees of its own, and equivalence of two
+differently built counts is a hard case for a SAT-based proof.
 
 One probe of the synthesis side: revision A's RTL synthesized with
 ``ABC_AREA=1`` (ABC's area script in place of the delay script; 61,415
-cells against 55,042), taken to the floorplan stage in a scratch folder
-and compared by ``--only rtl``, left the same 7 points on random cycles.
-The ABC script is not what leaves them unproved. The command's
-guidance is that proofs are quicker when flip-flops keep their names
-through synthesis. Changing synthesis changes the netlist of both
-revisions, so it needs a full layout run of each; it was not made here.
+cells in the synthesis report, against 55,042 in the flow's own), taken to
+the floorplan stage in a scratch folder and compared by ``--only rtl``,
+left the same 7 points on random cycles. The ABC script is not what leaves
+them unproved. The registers already keep their names through synthesis
+(the check matches them by name), so the command's advice on register
+names does not reach these points. Any change to synthesis changes the
+netlist of both revisions and needs a full layout run of each; none was
+made here.
 
 Verdicts
 --------
