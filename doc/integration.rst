@@ -381,8 +381,11 @@ Known limits
 The third closure run (run record "Third closure run") built final
 layouts of both revisions with 0 router and 0 DRC violations. Release 1.0
 (commit d1a7f50, run record "Release 1.0 sign-off runs") passed the
-sign-off command's plain bars on them in both revisions, and failed its
-release bars in both on the rtl check alone. Our own clock figures and
+sign-off command's plain bars on them in both revisions. At its release
+bars, revision A passed in a run alone on the machine, on its layout
+rebuilt from an empty build folder (run record "Release bars: the rtl
+check alone and under load"); revision B's release run has failed only
+beside other runs, on rtl, and has not yet been run alone. Our own clock figures and
 placement density targets are not met, and stand in the pending list of
 the sign-off configuration; every open item is listed in the README.
 
@@ -415,9 +418,10 @@ the sign-off configuration; every open item is listed in the README.
    * - RTL equivalence
      - 7 of 55,592 compare points not proved (RU allocator registers
        ``free_positions``, ``grown_span``, ``user_rank``)
-     - Sign-off's rtl check rests them on random cycles and passes at its
-       plain bars; its release bars want a full proof and fail. The
-       synthesized structure of those next-state cones is what the proof
+     - Sign-off's rtl check rests them on random cycles and passes, at
+       its plain bars and at its release bars run alone. Beside other
+       sign-off runs it has gone on to a second reading of the RTL and
+       failed; run it alone. The synthesized structure of those next-state cones is what the proof
        does not settle; equivalence with the synthesized netlist (equiv)
        is proved in full.
    * - mutants
@@ -451,8 +455,9 @@ the sign-off configuration; every open item is listed in the README.
        databases.
    * - RTL equivalence
      - 6 of 55,600 compare points not proved (RU allocator registers)
-     - As in revision A: the rtl check passes at the plain bars and fails
-       at the release bars.
+     - The rtl check passes at the plain bars; at the release bars it
+       failed beside other runs and has not yet been run alone on the
+       final layout (on the global-route database it passed).
    * - CONTROL register
      - address 0x008, bit 0 ``MRU_ENABLE``, reset 0
      - The units are off after every core reset, and every plan is then

@@ -86,6 +86,14 @@ clocks, drc, lvs, frozen (B) and mutants included.
 Why rtl fails at the release bars
 ---------------------------------
 
+*Correction.* The explanation below, that the release bars refuse points
+that rest on random cycles, is wrong. Run alone on the machine, revision
+A's release run passed rtl with the same 7 points on random cycles, and
+gave SIGNOFF PASS (run record "Release bars: the rtl check alone and
+under load"). The failing runs below shared the machine with two more
+sign-off runs; what they did differently is that they went on to a second
+reading of the RTL. The text is kept as it was written.
+
 The plain runs of ``make signoff`` passed rtl on the same layouts, each with
 a note::
 

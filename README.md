@@ -26,11 +26,20 @@ Release 1.0 is commit d1a7f50 (section "Release 1.0" below). At it,
 stamps all held at d1a7f50, gave `SIGNOFF PASS fulmar_mudl: 28 passed` and
 `SIGNOFF PASS fulmar_mudl-revb: 29 passed` (not applicable: lock outside
 the project's checkout, antenna, rebuilt, levels, faults; revision A also
-frozen). At the release bars (`signoff run ... --release`) both revisions
-give SIGNOFF FAIL on rtl alone: the plain runs prove all but 7 (A) and 6
-(B) register next states of the RU allocator and rest those on random
-cycles, which the release bars do not accept. Neither revision is signed
-off at the release bars.
+frozen).
+
+At the release bars, revision A is signed off: revision A's layout,
+rebuilt from an empty build folder at f0faa03 (Release 1.0's flow and
+sources), gave `SIGNOFF PASS fulmar_mudl: 29 passed` under
+`signoff run signoff/fulmar_mudl.toml --release`, run alone on the
+machine, with lock and record passing (runs/release_bars.rst). The rtl
+check passed with 7 of 55,592 points of the RU allocator on random cycles,
+which the release bars accept. Release 1.0's failing release runs had
+shared the machine with two more sign-off runs; the same load, repeated,
+sent the rtl check to a second reading of the RTL (runs/release_bars.rst). Revision
+B's release run on its Release 1.0 layout is still open: its layout was
+not rebuilt on this machine; a release-bars run on its global-route
+database passed rtl with 6 points on random cycles.
 
 Figures below come from that `make signoff` run (runs/release_1.0.rst), on
 the final layouts of the third closure run (runs/closure_run_3.rst, the
@@ -72,7 +81,7 @@ use the kit's typical-only macro views and are estimates.
 | placement density | <= 70% in every 20 um bin | 72.9% in one bin (open, three attempts) | 73.6% in one bin (open) |
 | SLVT share | <= 32% of cells | 8.9% (`make vt-share`) | 8.9% (`make revb-vt-share`) |
 | routing | no overflow, no violation | 0 overflow at global route; 0 router, 0 DRC markers; lvs passes | the same |
-| logic equivalence | final netlist equals synthesis and RTL | equiv passes; rtl passes with 7 of 55,592 points on random cycles, fails at the release bars (open) | equiv passes; rtl passes with 6 of 55,600 points on random cycles, fails at the release bars (open) |
+| logic equivalence | final netlist equals synthesis and RTL | equiv passes; rtl passes with 7 of 55,592 points on random cycles, at the plain bars and at the release bars run alone (runs/release_bars.rst) | equiv passes; rtl passes with 6 of 55,600 points on random cycles at the plain bars; the release run on the final layout is open |
 | coverage | 90% of lines and branches | 100% of lines, 99.7% of branches | 100%, 99.7% |
 | mutants | 26 of 30, 14 of 20 in control | 29 of 30 | 29 of 30 |
 | scan shift, four-state | every chain flushes, no unknown control output | 17 chains pass; pass at 1455.2 ns | 17 chains pass |
@@ -101,18 +110,19 @@ that the sign-off command reads):
   placer target reached 67.6% at global route but lost setup, a partial
   blockage moved the peak to the next bin, and fewer clock-gate clones
   gave their room to hold buffers.
-- The rtl check at the release bars, in both revisions: 7 (A) and 6 (B)
-  register next states of the RU allocator (`free_positions`,
-  `grown_span`, `user_rank`) are not proved and rest on random cycles,
-  which the plain runs accept with a note and the release bars do not
-  (runs/release_1.0.rst). The same 7 points stay unproved on revision A's
-  placed database, before the tree and any repair, so the structure comes
-  from synthesis. A synthesis that the proof settles changes both netlists
-  and needs a full layout run of each; it was not made. Revision A's rtl
-  failure in the third closure run's untrimmed sign-off, a `--record` run
-  that the release bars did not govern, had the same figures (1,333
-  registers, 40 macro inputs); why that run went on to the second reading
-  is not known.
+- Revision B at the release bars: Release 1.0's release run of revision B
+  failed on rtl while it shared the machine; it has not been run again
+  alone on revision B's final layout, which was not rebuilt on this
+  machine (two routes of about 1 h 25 min each, one at a time). A
+  release-bars run on its global-route database passed rtl with 6 points
+  on random cycles (runs/release_bars.rst).
+- The rtl check under load: revision A's release run beside two more
+  sign-off runs left the first reading of the RTL for a second one
+  (`read_slang-optimised`), as Release 1.0's failing runs had
+  with the same 1,333 registers and 40 macro inputs. The command does not print the time-out it acted
+  on. The 7 allocator points rest on random cycles in every run; they
+  come from synthesis (the same points on the placed database) and are
+  built on population counts of `user_valid`.
 - One mutant survives in both revisions (the scan enable of the
   queue-write clock gate inverted, which holds the gate open while no queue
   is written). The registers behind that gate feed only the queue macros'
@@ -122,15 +132,21 @@ that the sign-off command reads):
   Yosys's netlist of the mutated RTL (`mutants/mutated.v`), which carries
   no assertion, and its bench rules forbid a bench from reaching inside
   the design, so the gate assertion that would show it has no place to
-  act. Not mended.
+  act. Not mended. The command's own analysis for setting such a survivor
+  aside (a RAM's pins while idle) did not finish within its limit in
+  revision A's release run, and found a trace that reaches further in a
+  probe on the floorplan database (runs/release_bars.rst).
 - Stamps hash the `sha256sum` listing of a stage's inputs, which names each
   file by its path, the build folder's stamps included: a build folder
   moved or reached under another name rebuilds from the first stage whose
   listing names it. Revision B's release build needed its stamps computed
   again and its outputs' dates set after them (runs/release_1.0.rst).
 - Release 1.0's `make signoff` resumed from a build folder whose stamps
-  held; a rebuild of both revisions from an empty build folder (about four
-  routes of over an hour each) was not run at d1a7f50.
+  held. Revision A has since been rebuilt from an empty build folder at
+  f0faa03 (`make gds`, same flow and sources), and its release run's
+  record check found all 19 recorded figures unchanged
+  (runs/release_bars.rst). Revision B has not been rebuilt from an empty
+  folder on this machine.
 - Weaknesses in the scripts, not mended: `flow/hold_trim.tcl` repeats the
   footprint and pin procedures of `flow/eco.tcl`, and the sign-off
   configurations of the routed and the eco databases are two copies of one
@@ -202,8 +218,8 @@ cannot see, passed in the project's checkout at d1a7f50.
 
 | revision | make signoff | --release | pending rows | signed off |
 |---|---|---|---|---|
-| A | SIGNOFF PASS, 28 passed; our final-check (density 72.9%) and clock-figures (343.3 ps) fail | SIGNOFF FAIL, 27 passed, rtl failed (7 allocator points rest on random cycles) | clock-figures, final-check | at the plain bars yes; at the release bars no |
-| B | SIGNOFF PASS, 29 passed; our revb-final-check (73.6%) and revb-clock-figures (339.8 ps) fail | SIGNOFF FAIL, 28 passed, rtl failed (6 allocator points) | revb-clock-figures, revb-final-check | at the plain bars yes; at the release bars no |
+| A | SIGNOFF PASS, 28 passed; our final-check (density 72.9%) and clock-figures (343.3 ps) fail | beside two more sign-off runs: SIGNOFF FAIL, 27 passed, rtl failed; alone, on the layout rebuilt from an empty folder: SIGNOFF PASS, 29 passed (runs/release_bars.rst) | clock-figures, final-check | yes, at the plain and the release bars |
+| B | SIGNOFF PASS, 29 passed; our revb-final-check (73.6%) and revb-clock-figures (339.8 ps) fail | beside other runs: SIGNOFF FAIL, 28 passed, rtl failed; not yet run alone | revb-clock-figures, revb-final-check | at the plain bars yes; at the release bars not yet |
 
 An earlier release candidate, 689e504, gave SIGNOFF FAIL at the release
 bars in both revisions (A: electrical; B: no final layout then); its record
