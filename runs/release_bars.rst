@@ -147,27 +147,58 @@ So the release bars fail rtl on this layout when the run shares the
 machine, and pass when it does not. Alone, the first reading was done
 (points written) 21 minutes after it was read; under this load it was
 still open after 34 minutes, and the command then changed readings. The
-command prints no time-out line, so that a time-out on the first reading
-is the switch is read from these times, not from a log line. The plain
+command prints no time-out line; that the switch follows a time limit on
+the first reading is inferred from these times, not read from a log. The plain
 bars under the same load kept the first reading.
 
-The run with ``patience = 3`` was started again at 02:35 beside a plain
-run at -j 4, the release run above still going; its result follows.
+The run with ``patience = 3`` was started again at 02:35, beside a plain
+run at -j 4 and, until 02:46, the failing release run above; from 02:53 a
+run of the CI in a clean clone shared the machine too. Its first reading
+was read by 02:37:08; ABC runs with ``-C 100`` followed (the last at
+03:08:55), and at 03:12:46, 36 minutes after the first reading, it too
+wrote ``read_slang-optimised`` and went on to the second reading. Tripling
+every time-out did not keep the check on its first reading. Whatever
+makes the switch after about 35 minutes is not a time-out that
+``patience`` scales, or not a time-out at all. The run's verdict was not
+awaited before this record was written, since the second reading failed
+in both earlier loaded runs.
+
+``patience = 3`` was committed to both configurations on this evidence
+before the run reached its switch, and taken out again once it had
+switched: it does not mend the case it was set for.
+
+What this leaves:
+
+- Revision A is signed off at the release bars by the run alone above.
+- A release-bars run of this design must have the machine to itself:
+  beside other sign-off runs, the rtl check switches readings after about
+  35 minutes, and the second reading fails. The command's documentation
+  does not say when it switches readings; this is read from the runs
+  here.
+- The lasting mend is on our side. Alone, the first reading leaves only
+  the 7 (A) and 6 (B) allocator points undecided; the ``-C 100`` ABC
+  rounds on small problems under load suggest that the check is still
+  working on such points when it switches, though the folder does not
+  name them. A form of the population counts of
+  ``user_valid`` and the comparisons on them that the proof settles would
+  shorten the first reading. It needs an RTL or synthesis change, a new
+  synthesis and full layout of both revisions, and was not begun.
 
 The mutants check's survivor
 ----------------------------
 
 Mutant 9 (the scan enable of the queue-write clock gate,
 ``u_user_queues.u_broadcast_gate``, inverted at the cell's SE pin) is a
-survivor in every run above, and the mutants check passes with it (29 of
+survivor in every run above that reached the mutants check, which passes with it (29 of
 30 caught, 96.7% against 85%; 20 of 20 in control logic). The command
 sets a survivor aside when all it changes is a RAM's pins while idle, and
 the folder shows why it did not here: its analysis is an ABC ``pdr`` run
 under ``prlimit --cpu=23`` (``mutants/proofs/spread9.log``).
 
 - In revision A's release run alone, that log stops at frame 6 after
-  12.33 s of the prover's own clock, with no verdict: the analysis did not
-  finish within its limit, and the mutant stayed a survivor. This is the
+  12.33 s of the prover's own clock, with no verdict, which is what a stop
+  at its CPU limit leaves: the analysis did not finish, and the mutant
+  stayed a survivor. This is the
   case the command's documentation names ("on a large design this
   analysis may not finish").
 - In the floorplan probe, the same mutant's analysis ended with ``Output

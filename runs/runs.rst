@@ -435,3 +435,59 @@ with the built tree after it.
      - 0
      - not run
      - 3 swaps, as in the stage
+   * - revision A rebuilt from an empty build folder at f0faa03, make gds (release_bars)
+     - final layout and GDS
+     - +0.62 (SS, sign-off)
+     - 0
+     - +1.60 (FF)
+     - 0
+     - 0 router violations; drc pass
+     - 826,881 um of wire; all 19 recorded figures unchanged (record check)
+   * - revision A, signoff --release alone on that layout (release_bars)
+     - sign-off: SIGNOFF PASS, 29 passed
+     - +0.62 (SS, sign-off)
+     - 0
+     - +1.60 (FF)
+     - 0
+     - drc pass
+     - rtl passes with 7 allocator points on random cycles; lock and record pass
+   * - revision A, signoff --release beside two more sign-off runs (release_bars)
+     - sign-off: SIGNOFF FAIL, 28 passed
+     - +0.62 (SS, sign-off)
+     - 0
+     - +1.60 (FF)
+     - 0
+     - drc pass
+     - rtl failed after a second reading: 1,333 registers, 40 macro inputs, as in Release 1.0
+   * - revision A, plain signoff beside the two release runs (release_bars)
+     - sign-off: SIGNOFF PASS, 29 passed
+     - +0.62 (SS, sign-off)
+     - 0
+     - +1.60 (FF)
+     - 0
+     - drc pass
+     - rtl passes on the first reading
+   * - revision A floorplan database, rtl alone and --release, during the rebuild (release_bars)
+     - floorplan
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not run
+     - rtl passes at both bars, the same 7 points on random cycles
+   * - revision B global-route database, signoff --release alone (release_bars)
+     - global route
+     - not timed
+     - not timed
+     - not timed
+     - not extracted
+     - not run
+     - rtl passes, 6 points on random cycles; routed-layout checks fail, as expected
+   * - revision A, signoff --release with patience = 3, beside a plain run and the CI (release_bars)
+     - sign-off, verdict not awaited
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - rtl went to the second reading after 36 minutes, as without patience; a first try was killed for memory

@@ -1,13 +1,6 @@
 # Revision B, the multiple-RU allocator, built as an ECO on revision A
 include = ["signoff/fulmar_mudl.limits.toml", "signoff/fulmar_mudl.common.toml"]
 
-# Every tool's time-out times three. Revision A's rtl check at the release
-# bars passed alone on the machine and, under the load of two more sign-off
-# runs, left its first reading of the RTL for a second one (run record
-# "Release bars: the rtl check alone and under load"). A time-out only waits
-# longer; no bar changes.
-patience = 3
-
 # The lock reads the part before the hyphen as the level, fulmar_mudl, and
 # takes this file as its revb variant, so the same locked limits apply.
 name = "fulmar_mudl-$variant"

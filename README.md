@@ -118,11 +118,15 @@ that the sign-off command reads):
   on random cycles (runs/release_bars.rst).
 - The rtl check under load: revision A's release run beside two more
   sign-off runs left the first reading of the RTL for a second one
-  (`read_slang-optimised`), as Release 1.0's failing runs had
-  with the same 1,333 registers and 40 macro inputs. The command does not print the time-out it acted
-  on. The 7 allocator points rest on random cycles in every run; they
-  come from synthesis (the same points on the placed database) and are
-  built on population counts of `user_valid`.
+  (`read_slang-optimised`) after about 35 minutes, as Release 1.0's
+  failing runs had, and failed with the same 1,333 registers and 40 macro
+  inputs. With `patience = 3` it switched at the same point, so patience
+  does not mend it; release runs must have the machine to themselves.
+  The 7 allocator points rest on random cycles in every run; they come
+  from synthesis (the same points on the placed database) and are built
+  on population counts of `user_valid`. A form of those counts that the
+  proof settles would shorten the first reading; it needs a new synthesis
+  and layout of both revisions and was not begun.
 - One mutant survives in both revisions (the scan enable of the
   queue-write clock gate inverted, which holds the gate open while no queue
   is written). The registers behind that gate feed only the queue macros'
