@@ -36,10 +36,13 @@ machine, with lock and record passing (runs/release_bars.rst). The rtl
 check passed with 7 of 55,592 points of the RU allocator on random cycles,
 which the release bars accept. Release 1.0's failing release runs had
 shared the machine with two more sign-off runs; the same load, repeated,
-sent the rtl check to a second reading of the RTL (runs/release_bars.rst). Revision
-B's release run on its Release 1.0 layout is still open: its layout was
-not rebuilt on this machine; a release-bars run on its global-route
-database passed rtl with 6 points on random cycles.
+sent the rtl check to a second reading of the RTL after about 35 minutes,
+which failed with the same figures, with or without `patience = 3`. Run
+release sign-off with the machine to itself. Revision B's release run on
+its Release 1.0 layout is still open: its layout was not rebuilt on this
+machine; a release-bars run on its global-route database passed rtl with
+6 points on random cycles. The figures of this paragraph come from the
+runs of runs/release_bars.rst, at f0faa03.
 
 Figures below come from that `make signoff` run (runs/release_1.0.rst), on
 the final layouts of the third closure run (runs/closure_run_3.rst, the
