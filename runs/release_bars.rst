@@ -159,9 +159,9 @@ was read by 02:37:08; ABC runs with ``-C 100`` followed (the last at
 wrote ``read_slang-optimised`` and went on to the second reading. Tripling
 every time-out did not keep the check on its first reading. Whatever
 makes the switch after about 35 minutes is not a time-out that
-``patience`` scales, or not a time-out at all. The run's verdict was not
-awaited before this record was written, since the second reading failed
-in both earlier loaded runs.
+``patience`` scales, or not a time-out at all. It ended at 03:29 with
+``SIGNOFF FAIL fulmar_mudl (not signed off): 28 passed; failed: rtl``, rtl
+at 3,233 s with the same 1,333 registers and 40 macro inputs.
 
 ``patience = 3`` was committed to both configurations on this evidence
 before the run reached its switch, and taken out again once it had

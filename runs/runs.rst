@@ -484,10 +484,10 @@ with the built tree after it.
      - not run
      - rtl passes, 6 points on random cycles; routed-layout checks fail, as expected
    * - revision A, signoff --release with patience = 3, beside a plain run and the CI (release_bars)
-     - sign-off, verdict not awaited
+     - sign-off: SIGNOFF FAIL, 28 passed
      - not read
      - not read
      - not read
      - not read
      - not read
-     - rtl went to the second reading after 36 minutes, as without patience; a first try was killed for memory
+     - rtl failed after the second reading (36 minutes in), 1,333 registers, 40 macro inputs, as without patience; a first try was killed for memory
