@@ -385,9 +385,10 @@ sign-off command's plain bars on them in both revisions. At its release
 bars, revision A passed in a run alone on the machine, on its layout
 rebuilt from an empty build folder (run record "Release bars: the rtl
 check alone and under load"); revision B's release run has failed only
-beside other runs, on rtl, and has not yet been run alone. Our own clock figures and
-placement density targets are not met, and stand in the pending list of
-the sign-off configuration; every open item is listed in the README.
+beside other runs, on rtl, and has not yet been run alone. Our own clock
+figures and placement density targets are not met, and stand in the
+pending list of the sign-off configuration; every open item is listed in
+the README.
 
 .. list-table:: Revision A
    :header-rows: 1
@@ -421,9 +422,9 @@ the sign-off configuration; every open item is listed in the README.
      - Sign-off's rtl check rests them on random cycles and passes, at
        its plain bars and at its release bars run alone. Beside other
        sign-off runs it has gone on to a second reading of the RTL and
-       failed; run it alone. The synthesized structure of those next-state cones is what the proof
-       does not settle; equivalence with the synthesized netlist (equiv)
-       is proved in full.
+       failed; run it alone. The synthesized structure of those
+       next-state cones is what the proof does not settle; equivalence
+       with the synthesized netlist (equiv) is proved in full.
    * - mutants
      - 1 of 30 survives
      - The survivor inverts the scan enable of the queue-write clock

@@ -79,11 +79,12 @@ So the release bars accept points that rest on random cycles, with the
 note, as the plain bars do. The explanation in the Release 1.0 record was
 wrong, and the README, that record and the integration notes now say so.
 
-The failing release runs of Release 1.0 ended rtl 2,864 s (A) and 2,924 s
-(B) into the run, against 1,349 s here, and their folders held the second reading
-(``read_slang-optimised``), in which 1,331 registers found no match. Those
-folders are gone with the machine that ran them, so which tool run timed
-out then cannot be read now.
+The failing release runs of Release 1.0 ended rtl 2,864 s (A) and
+2,924 s (B) into the run, against 1,349 s here, and their folders held
+the second reading (``read_slang-optimised``), in which 1,331 registers
+found no match. Those folders are gone with the machine that ran them, so
+what they logged cannot be read now; the runs under load below repeat
+their failure.
 
 Probes before the layout was done
 ---------------------------------
@@ -198,9 +199,8 @@ under ``prlimit --cpu=23`` (``mutants/proofs/spread9.log``).
 - In revision A's release run alone, that log stops at frame 6 after
   12.33 s of the prover's own clock, with no verdict, which is what a stop
   at its CPU limit leaves: the analysis did not finish, and the mutant
-  stayed a survivor. This is the
-  case the command's documentation names ("on a large design this
-  analysis may not finish").
+  stayed a survivor. This is the case the command's documentation names
+  ("on a large design this analysis may not finish").
 - In the floorplan probe, the same mutant's analysis ended with ``Output
   0 of miter "spread" was asserted in frame 17`` at 18.63 s: the prover
   found a trace in which the change reaches more than the command sets
@@ -220,10 +220,10 @@ stay as they are, and the survivor stays listed.
 Revision B
 ----------
 
-Revision B's layout was not rebuilt in this session. Its routes (two of
+Revision B's layout was not rebuilt on this machine. Its routes (two of
 about 1 h 25 min each here, one at a time, since each takes 36 GB of the
-machine's 47 GB), fill and its release run would have ended after the
-session's close. Its detailed route was started after the probe above and
+machine's 47 GB), fill and its release run did not fit in the time left
+after revision A's. Its detailed route was started after the probe above and
 stopped after a few minutes to give the machine to the runs under load.
 Revision B's release-bars run on Release 1.0's layout is still open; the
 probe on its global-route netlist is the evidence for its rtl check so far.
