@@ -22,7 +22,8 @@ port                    dir    bits   meaning
 ``dma_tvalid``          in     1      beat offered
 ``dma_tready``          out    1      beat taken in a cycle where both are 1
 ``dma_tdata``           in     256    byte ``i`` in bits ``8i+7:8i``
-``dma_tkeep``           in     32     read on the last beat only, ones from bit 0
+``dma_tkeep``           in     32     read on the last beat only, 1 to 32 ones from
+                                      bit 0, never 0
 ``dma_tlast``           in     1      last beat of the MSDU
 ``dma_tuser_group``     in     6      group, read on the first beat
 ``dma_tuser_ac``        in     2      access category, read on the first beat
@@ -87,7 +88,8 @@ Completions (north edge)
 ======================  =====  =====  ============================================
 port                    dir    bits   meaning
 ======================  =====  =====  ============================================
-``cpl_valid``           out    1      completion offered
+``cpl_valid``           out    1      completion offered, held with ``cpl_data``
+                                      unchanged until taken
 ``cpl_ready``           in     1      taken in a cycle where both are 1
 ``cpl_data``            out    32     completion word
 ======================  =====  =====  ============================================
@@ -148,7 +150,12 @@ counter read while the counter counts                 The value is sampled in on
                                                       every event before that cycle.
 plan request while a plan is in flight                The request is held and starts the next plan in the
                                                       cycle after the current plan's last beat. Further
-                                                      requests merge with the held one.
+                                                      requests merge with the held one. A request in the
+                                                      cycle in which a held request takes its snapshot is
+                                                      held for the plan after it.
+PHY request in a plan's snapshot cycle                A copy counts as planned from its plan's snapshot
+                                                      cycle, so a PHY request on the pins in that cycle or
+                                                      later finds it.
 PHY request for a user with nothing planned           Answered with ``phy_rsp_underrun`` and ``phy_rsp_last``
                                                       set and data 0. Nothing changes.
 PHY request before the next word is staged            Answered with ``phy_rsp_underrun`` set and
@@ -181,8 +188,9 @@ core side performing the access   The access is dropped and started again      T
 acknowledge crossing back         The acknowledge level and the read data      The acknowledge is ignored, and ``reg_ack``
                                   have no reset, so ``reg_ack`` rises and the  stays 0.
                                   access completes with its data, within
-                                  three reg_clk edges, even while the core
-                                  reset is in effect.
+                                  three reg_clk edges of the core reset
+                                  taking effect, even while the core reset
+                                  is in effect.
 ``reg_ack`` high                  The access completes with its data.          ``reg_ack`` falls with the reset.
 request low, acknowledge falling  The handshake closes after the reset.        The handshake closes.
 ================================  ===========================================  ===========================================

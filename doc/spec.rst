@@ -77,9 +77,9 @@ Ingress
 A beat is taken when ``dma_tvalid`` and ``dma_tready`` are both 1. The first
 beat after a reset, and the first beat after a beat with ``dma_tlast``, starts
 an MSDU. Group and AC are taken from the first beat. ``dma_tkeep`` is read on
-the last beat only, where it must be a run of ones from bit 0. The MSDU length
-is 32 bytes for every beat but the last plus the number of ones in the last
-beat's ``dma_tkeep``. Byte ``i`` of a beat is ``dma_tdata[8i+7:8i]``.
+the last beat only, where it must hold 1 to 32 ones from bit 0, and 0 is not
+allowed. The MSDU length is 32 bytes for every beat but the last plus the
+number of ones in the last beat's ``dma_tkeep``. Byte ``i`` of a beat is ``dma_tdata[8i+7:8i]``.
 
 Each MSDU takes an MSDU slot and an acceptance number at its first beat. Slots
 are handed out in ring order (0, 1, ..., 31, 0, ...) and come back in the same
@@ -182,7 +182,8 @@ arrive while one is already held are merged with it and answered once.
 A plan starts with a snapshot of the unplanned head copy of every queue that
 has one. These ``n`` users are the plan, and their plan pointers move past the
 copy at once, so the assembler can start staging them. With ``n = 0`` the
-answer is a single beat marked last with no user valid.
+answer is a single beat marked last with no user valid and
+``phy_plan_symbols`` 0.
 
 **Base size.** The plan starts from the largest RU size of which ``n`` fit in
 160 MHz. The 160 MHz RU tree is used at five sizes, each numbered from the
@@ -292,14 +293,15 @@ last beat is marked by ``phy_plan_last``. Lane ``i`` fields are
 ``phy_plan_mcs[4i+3:4i]`` and ``phy_plan_length[12i+11:12i]`` (the MSDU length
 in bytes). Unused lanes carry zeros.
 
-**Latency.** Plan latency is the number of cycles from the cycle in which
-``phy_plan_req`` is 1 on the pins to the cycle in which the last beat is valid
-on the pins, for a request that finds the allocator idle. It is at most
+**Latency.** A request that finds the allocator idle and is 1 on the pins in
+cycle ``t`` gives its last beat on the pins in cycle ``t`` plus the plan
+latency. The latency is the difference of the two cycle numbers. It is at most
 ``floor(160 / LENGTH_EVALUATORS)`` cycles, 40 at four evaluators. Every
 plan runs the same schedule whatever ``n`` is, and only the number of beats
 depends on ``n``, so the latency is ``ceil(48 / LENGTH_EVALUATORS) + 15 +
-max(1, ceil(n / 2))`` cycles. At four evaluators a 16-user plan takes 35,
-and at the chosen two, 47. The budget at four evaluators is below.
+max(1, ceil(n / 2))`` cycles. At four evaluators a 16-user plan takes 35.
+At the chosen two it takes 47, and a plan of 0 to 2 users takes 40. The
+budget at four evaluators is below.
 
 =================================================  ======
 stage                                              cycles
@@ -386,7 +388,8 @@ next access once ``reg_ack`` is 0. Addresses count 32-bit registers.
 address           name        type  content
 ================  ==========  ====  ==================================================
 0x000             ID          RO    0x464D0A01
-0x001             SCRATCH     RW    32 bits, for the host's own use
+0x001             SCRATCH     RW    32 bits, for the host's own use, 0 after a core
+                                    reset
 0x002             STATUS      RO    free pages in 6:0, free MSDU slots in 13:8
 0x003             ACCEPTED    RO    MSDUs started
 0x004             DROPPED     RO    oversize MSDUs
@@ -405,14 +408,18 @@ address           name        type  content
                                     station ``32w + i`` in bit ``i``
 ================  ==========  ====  ==================================================
 
+Bits that the table does not name read 0. A write to them is ignored, except
+that a LIMIT write compares its whole value.
+
 Counters are 32 bits, count from 0 after a core reset and wrap. A limit write
-above 32 is stored as 32. Writes to read-only or unused addresses are
-acknowledged and ignored, and reads of unused addresses return 0. Table reads
-return the table's content at the time of the access.
+whose 32-bit value is above 32 is stored as 32. Writes to read-only or unused
+addresses are acknowledged and ignored, and reads of unused addresses return 0.
+Table reads return the table's content at the time of the access.
 
 A station entry is written as two registers, low word first. The low word is
 held, and the write of the high word writes all 64 bits of the entry in one
-member slot, so a walk never sees half an entry. A read of either word reads
+member slot, so a walk never sees half an entry. The held low word is kept
+through both resets. A read of either word reads
 the entry as it stands. A write to a bitmap register reads the group's entry,
 replaces one word and writes it back, between bitmap fetches of the walk.
 
