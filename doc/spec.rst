@@ -448,7 +448,9 @@ that domain. Every valid and ready output comes from a register that loads its
 next value gated by the reset's next value, so it is 0 in exactly the cycles
 in which the state behind it is in reset, and no reset path reaches a pin
 through logic. Ports and state therefore enter and leave reset on the same
-clock edge, the third after the pin changes. ``test_mode`` bypasses the
+clock edge, the third after the pin changes. On that edge neither side of the
+register port starts an access or raises an acknowledge, because the other
+clock's side, which this reset does not hold, would act on it. ``test_mode`` bypasses the
 synchronizers, and ports and state then follow the pin at the next edge. Test
 mode is not a functional mode: a transfer in the cycle in which the reset pin
 falls under ``test_mode`` is lost.

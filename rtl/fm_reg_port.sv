@@ -8,6 +8,7 @@ module fm_reg_port
 (
   input  logic core_clk,
   input  logic core_rst,
+  input  logic core_rst_next,
   input  logic reg_clk,
   input  logic reg_rst,
   input  logic reg_rst_next,
@@ -49,7 +50,9 @@ module fm_reg_port
   logic request_clk;
   logic response_clk;
 
-  assign request_start = reg_req & ~request_level & ~acknowledge_seen & ~reg_ack_held & ~reg_rst;
+  // A request is neither started nor answered on the edge at which the reset
+  // takes effect, because the other clock's side would still act on it.
+  assign request_start = reg_req & ~request_level & ~acknowledge_seen & ~reg_ack_held & ~reg_rst & ~reg_rst_next;
   assign response_arrived = request_level & acknowledge_seen;
 
   logic reg_ack_next;
@@ -123,7 +126,8 @@ module fm_reg_port
     .sync_out(request_seen)
   );
 
-  assign access_start = request_seen & ~acknowledge_level & ~busy & ~core_rst;
+  // The same holds for the core side's start and its acknowledge.
+  assign access_start = request_seen & ~acknowledge_level & ~busy & ~core_rst & ~core_rst_next;
 
   fm_clock_gate u_access_gate (
     .clk(core_clk),
@@ -140,7 +144,7 @@ module fm_reg_port
 
   assign port_owned = register_owner(cfg_addr) == OWNER_PORT;
   assign own_done = cfg_valid & port_owned;
-  assign access_done = busy & (own_done | cfg_ack) & ~core_rst;
+  assign access_done = busy & (own_done | cfg_ack) & ~core_rst & ~core_rst_next;
 
   always_ff @(posedge core_clk) begin
     if (core_rst) begin

@@ -162,6 +162,7 @@ module fulmar_mudl
   fm_reg_port u_reg_port (
     .core_clk(core_clk),
     .core_rst(core_rst),
+    .core_rst_next(core_rst_next),
     .reg_clk(reg_clk),
     .reg_rst(reg_rst),
     .reg_rst_next(reg_rst_next),
