@@ -30,7 +30,7 @@ export CORE_WIDTH CORE_HEIGHT CORE_MARGIN THREADS FLOW_HOME PLATFORM_DIR
 
 OPENROAD = openroad -exit -no_init -threads $(THREADS)
 
-.PHONY: all synth floorplan macros pdn scan place cts route detail-route eco final gds timing check check-fails picture layout-picture ci signoff final-check vt-share four-state scan-shift clock-figures clean FORCE four-state-fails scan-shift-fails clock-figures-fails ir feed-points
+.PHONY: all synth floorplan macros pdn scan place cts route detail-route eco final gds timing check check-fails picture layout-picture ci signoff final-check vt-share four-state scan-shift clock-figures scan-enable-timing clean FORCE four-state-fails scan-shift-fails clock-figures-fails scan-enable-timing-fails ir feed-points
 all: gds
 
 # Input hashes
@@ -204,6 +204,7 @@ ci:
 	$(MAKE) four-state four-state-fails
 	SCAN_DB=$(BUILD)/detail_place.odb scripts/scan_shift.sh
 	$(MAKE) scan-shift-fails
+	$(MAKE) scan-enable-timing-fails
 
 clean:
 	rm -rf $(BUILD)/*
@@ -219,7 +220,8 @@ SIGNOFF_FLAGS =
 FOUR_STATE = scripts/four_state.sh
 SCAN_SHIFT = SCAN_DB=$(SIGNOFF_DB) scripts/scan_shift.sh
 CLOCK_FIGURES = CLOCK_SPEF_DIR=$(SIGNOFF_OUT)/parasitics scripts/clock_figures.sh $(SIGNOFF_DB)
-PROJECT_CHECKS = final-check vt-share four-state scan-shift clock-figures
+SCAN_ENABLE = SCAN_EN_SPEF_DIR=$(SIGNOFF_OUT)/parasitics scripts/scan_enable_timing.sh $(SIGNOFF_DB)
+PROJECT_CHECKS = final-check vt-share four-state scan-shift clock-figures scan-enable-timing
 
 # Revision A first, then revision B (flow/revb.mk), which starts from
 # revision A's databases.
@@ -242,6 +244,8 @@ scan-shift: $(SIGNOFF_DB)
 	$(SCAN_SHIFT)
 clock-figures: $(SIGNOFF_DB)
 	$(CLOCK_FIGURES)
+scan-enable-timing: $(SIGNOFF_DB)
+	$(SCAN_ENABLE)
 
 # Each own check must reject its bad input
 four-state-fails:
@@ -252,6 +256,9 @@ scan-shift-fails: $(BUILD)/detail_place.odb
 	grep "^SCAN SHIFT FAIL chain .* is cut" build/checks/scan/scan_cut_chain/scan_shift.log
 	! SCAN_DB=$(BUILD)/detail_place.odb scripts/scan_shift.sh tests/cases/scan_enable_low.tcl
 	grep "^SCAN SHIFT FAIL chain .* bits wrong" build/checks/scan/scan_enable_low/scan_shift.log
+scan-enable-timing-fails: $(BUILD)/detail_place.odb
+	! scripts/scan_enable_timing.sh $(BUILD)/detail_place.odb tests/cases/scan_enable_late.sdc
+	grep "^SCAN ENABLE FAIL SS reg_clk setup slack" build/checks/scan_enable/detail_place-scan_enable_late/scan_enable.log
 clock-figures-fails: $(BUILD)/detail_place.odb
 	! scripts/clock_figures.sh $(BUILD)/detail_place.odb tests/cases/clock_slew_limit.sdc
 	grep "^CLOCK FIGURES FAIL core_clk insertion .* at SS" build/checks/clock/detail_place-clock_slew_limit/clock_figures.log

@@ -140,9 +140,15 @@ if {$mode eq "flow"} {
   set scan_en_delay [expr {0.3 * $shift_period - ($shift_period - $core_period)}]
   set_input_delay {*}$core_outside -max $scan_en_delay [get_ports scan_en]
   set_input_delay {*}$core_outside -min 0 [get_ports scan_en]
-  # The flow times scan_en against core_clk alone. Its few reg_clk loads
-  # are timed by sign-off, which holds it constant in each mode.
-  set_false_path -from [get_ports scan_en] -to [get_clocks reg_clk]
+  # Its reg_clk loads, chain 16's scan enables and the reg_clk clock gates,
+  # get the same budget against reg_clk, whose period is the shift period.
+  set_input_delay {*}$reg_outside -max [expr {0.3 * $reg_period}] -add_delay [get_ports scan_en]
+  set_input_delay {*}$reg_outside -min 0 -add_delay [get_ports scan_en]
+  # Each arrival times the loads of its own clock. The tester moves scan_en
+  # once for both clocks, at the one shift period, so an arrival checked
+  # against the other clock's edges in this mode's periods is no real path.
+  set_false_path -from [get_clocks core_clk] -through [get_ports scan_en] -to [get_clocks reg_clk]
+  set_false_path -from [get_clocks reg_clk] -through [get_ports scan_en] -to [get_clocks core_clk]
 }
 
 # Resets

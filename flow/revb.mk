@@ -170,7 +170,7 @@ revb-check-fails: $(REVB)/pdn.odb $(REVB)/detail_place.odb | $(BUILD)/pdn.odb
 # earlier one fails.
 REVB_SIGNOFF_OUT = $(BUILD)/signoff/revb
 REVB_SIGNOFF_DB = $(REVB_FINAL)/fulmar_mudl.odb
-REVB_CHECKS = revb-final-check revb-final-frozen revb-vt-share revb-scan-shift revb-clock-figures
+REVB_CHECKS = revb-final-check revb-final-frozen revb-vt-share revb-scan-shift revb-clock-figures revb-scan-enable-timing
 
 .PHONY: revb-signoff $(REVB_CHECKS)
 revb-signoff: $(REVB_FINAL)/fulmar_mudl.gds | $(FINAL)/fulmar_mudl.odb
@@ -190,6 +190,8 @@ revb-scan-shift: $(REVB_SIGNOFF_DB)
 	SCAN_DB=$(REVB_SIGNOFF_DB) scripts/scan_shift.sh
 revb-clock-figures: $(REVB_SIGNOFF_DB)
 	CLOCK_SPEF_DIR=$(REVB_SIGNOFF_OUT)/parasitics scripts/clock_figures.sh $(REVB_SIGNOFF_DB)
+revb-scan-enable-timing: $(REVB_SIGNOFF_DB)
+	SCAN_EN_SPEF_DIR=$(REVB_SIGNOFF_OUT)/parasitics scripts/scan_enable_timing.sh $(REVB_SIGNOFF_DB)
 
 # Hand-off views of revision B (flow/views.mk)
 .PHONY: revb-views
