@@ -69,7 +69,8 @@
       "+test=resets +seed=1",
       "+test=resets +seed=2",
       "+test=crossing +seed=1",
-      "+test=crossing +seed=2"
+      "+test=crossing +seed=2",
+      "+test=reset_edge"
     ]
   },
   "spec": "doc/spec.rst",

@@ -18,7 +18,7 @@ diff -Naur a/model/fm_model.sv b/model/fm_model.sv
    localparam int REG_LIMIT = 'h010;
    localparam int REG_USER_DEFER = 'h020;
    localparam int REG_OCCUPANCY = 'h030;
-@@ -57,12 +58,69 @@
+@@ -62,12 +63,69 @@
    endfunction
  
    function automatic int position_count(int size);
@@ -88,7 +88,7 @@ diff -Naur a/model/fm_model.sv b/model/fm_model.sv
    // Rates for one spatial stream
    function automatic int data_bits_per_symbol(int size, int mcs);
      int bits;
-@@ -95,12 +153,13 @@
+@@ -100,12 +158,13 @@
      return (bits + rate - 1) / rate;
    endfunction
  
@@ -104,7 +104,7 @@ diff -Naur a/model/fm_model.sv b/model/fm_model.sv
      end
      if (users <= 4) begin
        return 2;
-@@ -134,6 +193,7 @@
+@@ -139,6 +198,7 @@
    // RU plan of one PPDU, entries in ascending user slot
    class ru_plan;
      plan_entry entries[$];
@@ -112,7 +112,7 @@ diff -Naur a/model/fm_model.sv b/model/fm_model.sv
      int base;
      int symbols;
  
-@@ -147,6 +207,18 @@
+@@ -152,6 +212,18 @@
        entries.push_back(entry);
      endfunction
  
@@ -131,7 +131,7 @@ diff -Naur a/model/fm_model.sv b/model/fm_model.sv
      // Base size, two fit passes, layout and padding
      function void allocate();
        int count;
-@@ -154,13 +226,16 @@
+@@ -159,13 +231,16 @@
        int offset;
        int longest;
        int need;
@@ -149,7 +149,7 @@ diff -Naur a/model/fm_model.sv b/model/fm_model.sv
        foreach (entries[i]) begin
          entries[i].size = base;
          entries[i].symbols = symbol_count(entries[i].length, base, entries[i].mcs);
-@@ -174,21 +249,30 @@
+@@ -179,21 +254,30 @@
              longest = i;
            end
          end
@@ -189,7 +189,7 @@ diff -Naur a/model/fm_model.sv b/model/fm_model.sv
            end
          end
        end
-@@ -204,15 +288,21 @@
+@@ -209,15 +293,21 @@
      // Empty when every user holds an aligned RU of the 160 MHz tree, no two
      // overlap and every size is one the plan's user count can give
      function string tiling_error();
@@ -218,7 +218,7 @@ diff -Naur a/model/fm_model.sv b/model/fm_model.sv
            return $sformatf("user %0d has RU size code %0d, outside %0d to %0d for %0d users",
                             entries[i].user, entries[i].size, lowest, lowest + 2, entries.size());
          end
-@@ -220,17 +310,46 @@
+@@ -225,17 +315,46 @@
            return $sformatf("user %0d has position %0d, beyond the %0d positions of size code %0d",
                             entries[i].user, entries[i].position, position_count(entries[i].size), entries[i].size);
          end
@@ -272,7 +272,7 @@ diff -Naur a/model/fm_model.sv b/model/fm_model.sv
    endclass
  
    // Anything whose internal time the pins only bound
-@@ -667,8 +786,16 @@
+@@ -695,8 +814,16 @@
      int plan_beat_last [$];
      int plans_done;
      int worst_plan_cycles;
@@ -289,7 +289,7 @@ diff -Naur a/model/fm_model.sv b/model/fm_model.sv
      // PHY answers
      int words_answered;
      int underruns;
-@@ -702,6 +829,11 @@
+@@ -734,6 +861,11 @@
        held_low_known = 0;
        scratch_known = 0;
        worst_plan_cycles = 0;
@@ -301,16 +301,16 @@ diff -Naur a/model/fm_model.sv b/model/fm_model.sv
        plans_done = 0;
        words_answered = 0;
        underruns = 0;
-@@ -771,6 +903,8 @@
+@@ -806,6 +938,8 @@
        plan_clear_beats();
-       held_low_known = 0;
-       scratch_known = 0;
+       scratch = 0;
+       scratch_known = 1;
 +      mru_enable = 0;
 +      mru_known = 1;
      endfunction
  
-     function void reg_reset();
-@@ -858,6 +992,13 @@
+     // Per-cycle upkeep
+@@ -891,6 +1025,13 @@
        user = address & 15;
        if (address == REG_ID) begin
          window.take_value(ID_VALUE);
@@ -324,7 +324,7 @@ diff -Naur a/model/fm_model.sv b/model/fm_model.sv
        end else if (address == REG_SCRATCH) begin
          if (scratch_known) begin
            window.take_value(scratch);
-@@ -1079,7 +1220,7 @@
+@@ -1130,7 +1271,7 @@
  
      // Registers that a core reset returns to their reset value
      function bit core_register(int address);
@@ -332,8 +332,8 @@ diff -Naur a/model/fm_model.sv b/model/fm_model.sv
 +      return address == REG_SCRATCH || address == REG_CONTROL || (address >= REG_LIMIT && address < REG_LIMIT + 16);
      endfunction
  
-     // An access abandoned before its acknowledge, whose write may or may not have happened
-@@ -1105,6 +1246,9 @@
+     // First reg_clk edge after reg_req rose. The request is taken only when
+@@ -1245,6 +1386,9 @@
        if (address == REG_SCRATCH) begin
          scratch = data;
          scratch_known = certain;
@@ -343,7 +343,7 @@ diff -Naur a/model/fm_model.sv b/model/fm_model.sv
        end else if (address >= REG_LIMIT && address < REG_LIMIT + 16) begin
          value = (data > 32'd32) ? 32 : int'(data);
          if (certain) begin
-@@ -1168,6 +1312,9 @@
+@@ -1308,6 +1452,9 @@
        if (address == REG_SCRATCH) begin
          scratch = value;
          scratch_known = 1;
@@ -353,7 +353,7 @@ diff -Naur a/model/fm_model.sv b/model/fm_model.sv
        end else if (address >= REG_LIMIT && address < REG_LIMIT + 16) begin
          if (users[user].limit_choices.size() > 0) begin
            users[user].limit = int'(value);
-@@ -1450,12 +1597,22 @@
+@@ -1590,12 +1737,22 @@
        plan_beat_last.delete();
      endfunction
  
@@ -376,7 +376,7 @@ diff -Naur a/model/fm_model.sv b/model/fm_model.sv
          plan_clear_beats();
        end else begin
          plan_held = 1;
-@@ -1514,6 +1671,7 @@
+@@ -1654,6 +1811,7 @@
        end
        lanes = 0;
        seen = new();
@@ -384,7 +384,7 @@ diff -Naur a/model/fm_model.sv b/model/fm_model.sv
        for (int beat = 0; beat < plan_beats_seen; beat++) begin
          for (int lane = 0; lane < 2; lane++) begin
            if (plan_beat_valid[beat][lane]) begin
-@@ -1548,6 +1706,7 @@
+@@ -1688,6 +1846,7 @@
  
        // the heads that the snapshot may or must have taken
        expected = new();
@@ -392,7 +392,7 @@ diff -Naur a/model/fm_model.sv b/model/fm_model.sv
        foreach (users[u]) begin
          head = null;
          if (users[u].copies.size() > users[u].planned) begin
-@@ -1610,6 +1769,9 @@
+@@ -1750,6 +1909,9 @@
          if (cycles > worst_plan_cycles) begin
            worst_plan_cycles = cycles;
          end
@@ -402,7 +402,7 @@ diff -Naur a/model/fm_model.sv b/model/fm_model.sv
          if (cycles > LATENCY_SCALE / fm_pkg::LENGTH_EVALUATORS) begin
            fail($sformatf("plan of %0d users took %0d cycles, over the %0d allowed", count, cycles, LATENCY_SCALE / fm_pkg::LENGTH_EVALUATORS));
          end else if (cycles != plan_latency(count)) begin
-@@ -1617,6 +1779,11 @@
+@@ -1757,6 +1919,11 @@
          end
        end
  
@@ -414,7 +414,7 @@ diff -Naur a/model/fm_model.sv b/model/fm_model.sv
        // the copies are planned
        users_in_plans.delete();
        foreach (expected.entries[i]) begin
-@@ -1631,6 +1798,7 @@
+@@ -1771,6 +1938,7 @@
          plan_measured = 0;
          plan_start = now + 1;
          plan_snapshot = now + 1;
@@ -422,7 +422,7 @@ diff -Naur a/model/fm_model.sv b/model/fm_model.sv
        end
        plan_clear_beats();
      endfunction
-@@ -1763,7 +1931,8 @@
+@@ -1904,7 +2072,8 @@
      ru_plan plan;
      plan = new();
      if (symbol_count(1500, 0, 7) != 24 || symbol_count(2304, 0, 0) != 363 || symbol_count(2304, 1, 0) != 159
@@ -432,7 +432,7 @@ diff -Naur a/model/fm_model.sv b/model/fm_model.sv
        return "symbol counts differ from the specification's examples";
      end
      for (int u = 0; u < 9; u++) begin
-@@ -1781,6 +1950,37 @@
+@@ -1922,6 +2091,37 @@
      if (plan.tiling_error() != "") begin
        return plan.tiling_error();
      end

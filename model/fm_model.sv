@@ -42,6 +42,11 @@ package fm_model;
   localparam int HEAD_SLACK = 16;
   localparam int RELEASE_SLACK = 8;
 
+  // A core-side register access started on one core_clk edge has written its
+  // register within this many cycles: cfg_valid, then cfg_ack at most 16
+  // cycles later.
+  localparam int ACCESS_SLACK = 18;
+
   // RU sizes
   function automatic int data_tones(int size);
     case (size)
@@ -565,7 +570,19 @@ package fm_model;
     longint unsigned high;
     logic [31:0] choices [$];
     bit any_value;
-    bit core_reset_seen;
+
+    // Crossing, in core_clk cycles
+    bit taken;
+    longint taken_cycle;
+    bit abandoned;
+    longint dropped_cycle;
+    longint reset_cycles [$];
+    string outcome;
+
+    // Station entry before a high-word write, and the copies that the write
+    // offered its address to
+    station_state entry_before;
+    copy_record offered_copies [$];
 
     function new(bit is_write, int register_address, logic [31:0] write_data, longint cycle);
       write = is_write;
@@ -575,7 +592,18 @@ package fm_model;
       low = 64'hffff_ffff_ffff_ffff;
       high = 0;
       any_value = 0;
-      core_reset_seen = 0;
+      taken = 0;
+      abandoned = 0;
+      outcome = "";
+    endfunction
+
+    function bit reset_between(longint first, longint last);
+      foreach (reset_cycles[i]) begin
+        if (reset_cycles[i] >= first && reset_cycles[i] <= last) begin
+          return 1;
+        end
+      end
+      return 0;
     endfunction
 
     function void take_range(longint unsigned lowest, longint unsigned highest);
@@ -677,8 +705,12 @@ package fm_model;
     int overlapped_rewrites;
     int sequence_found_updated;
     int sequence_found_unchanged;
+    int writes_performed;
+    int writes_withdrawn;
+    int writes_uncertain;
 
     register_window window;
+    register_window last_abandoned;
 
     function new();
       foreach (stations[i]) begin
@@ -708,6 +740,9 @@ package fm_model;
       overlapped_rewrites = 0;
       sequence_found_updated = 0;
       sequence_found_unchanged = 0;
+      writes_performed = 0;
+      writes_withdrawn = 0;
+      writes_uncertain = 0;
       core_reset();
     endfunction
 
@@ -724,7 +759,7 @@ package fm_model;
       int choices [$];
       int value;
       if (window != null) begin
-        window.core_reset_seen = 1;
+        window.reset_cycles.push_back(now);
       end
       foreach (stations[s]) begin
         if (stations[s].history.size() > 0) begin
@@ -769,13 +804,8 @@ package fm_model;
       plan_busy = 0;
       plan_held = 0;
       plan_clear_beats();
-      held_low_known = 0;
-      scratch_known = 0;
-    endfunction
-
-    function void reg_reset();
-      held_low_known = 0;
-      scratch_known = 0;
+      scratch = 0;
+      scratch_known = 1;
     endfunction
 
     // Per-cycle upkeep
@@ -791,6 +821,9 @@ package fm_model;
         end
       end
       pending_visits = kept;
+      if (window != null && window.abandoned && now > window.dropped_cycle + 3 + ACCESS_SLACK) begin
+        access_resolve(now - 1);
+      end
       if (window != null) begin
         window_sample();
       end
@@ -994,6 +1027,9 @@ package fm_model;
 
     // Start of an access on the pins
     function void access_open(bit write, int address, logic [31:0] data);
+      if (window != null && window.abandoned) begin
+        access_resolve(now - 1);
+      end
       window = new(write, address, data, now);
       if (address >= REG_STATION && address < REG_SEQUENCE + STATIONS) begin
         delay_walks();
@@ -1024,6 +1060,7 @@ package fm_model;
         if (entry.loaded && station_pending(station) && (entry.user != int'(data[19:16]) || entry.mcs != int'(data[23:20]))) begin
           fail($sformatf("bench: station %0d changes user or MCS while a walk visits it", station));
         end
+        window.entry_before = new entry;
         if (entry.loaded) begin
           entry.changing = 1;
           entry.old_address = entry.address;
@@ -1041,6 +1078,7 @@ package fm_model;
           end
           if (pending_visits[i].station == station && entry.loaded) begin
             copy.addresses.push_back(entry.address);
+            window.offered_copies.push_back(copy);
           end
         end
         entry.loaded = 1;
@@ -1059,6 +1097,7 @@ package fm_model;
 
     // Acknowledge seen on the pins, so the access was performed inside the window
     function void access_close(logic [31:0] read_data);
+      string note;
       if (window == null) begin
         return;
       end
@@ -1067,10 +1106,22 @@ package fm_model;
         if (read_data !== 32'h0) begin
           fail($sformatf("register write to %03h acknowledged with read data %08h, expected 0", window.address, read_data));
         end
-        write_perform(window.address, window.data, !(window.core_reset_seen && core_register(window.address)));
+
+        // An acknowledge seen while a core reset is in effect, or just after,
+        // was raised before it, since it crosses within three reg_clk edges
+        // and the reset lasts at least 100 ns. The reset has then returned a
+        // core register to its reset value.
+        if (!core_register(window.address) || window.reset_cycles.size() == 0 || window.reset_cycles[$] + 2 < now) begin
+          write_perform(window.address, window.data, 1);
+        end
       end else begin
         if (!window.accepts(read_data)) begin
-          fail($sformatf("register %03h read %08h, expected%s", window.address, read_data, window.expected()));
+          note = "";
+          if (last_abandoned != null && last_abandoned.address == window.address) begin
+            note = $sformatf(" (the write of %08h abandoned by the last reg_clk reset was %s)", last_abandoned.data,
+                             last_abandoned.outcome);
+          end
+          fail($sformatf("register %03h read %08h, expected%s%s", window.address, read_data, window.expected(), note));
         end
         read_adopt(window.address, read_data);
       end
@@ -1082,15 +1133,104 @@ package fm_model;
       return address == REG_SCRATCH || (address >= REG_LIMIT && address < REG_LIMIT + 16);
     endfunction
 
-    // An access abandoned before its acknowledge, whose write may or may not have happened
+    // First reg_clk edge after reg_req rose. The request is taken only when
+    // neither the reset nor its next value is set on that edge.
+    function void access_sampled(bit request_taken);
+      if (window == null) begin
+        return;
+      end
+      window.taken = request_taken;
+      window.taken_cycle = now;
+    endfunction
+
+    // An access abandoned by a reg_clk reset before its acknowledge. A write
+    // is judged once the core reset is known for every cycle in which the
+    // core side could still start or finish it.
     function void access_abandon();
       if (window == null) begin
         return;
       end
-      if (window.write && !(window.core_reset_seen && core_register(window.address))) begin
-        write_perform(window.address, window.data, 0);
+      window.abandoned = 1;
+      window.dropped_cycle = now;
+      if (!window.write || !window.taken) begin
+        access_resolve(now);
+      end
+    endfunction
+
+    // Outcome of an abandoned write. Through the two-flop synchronizer the
+    // core side may start it from 3 cycles after the reg_clk edge that took
+    // the request to 3 after the edge that dropped it, and surely sees it
+    // from 4 after the first to 1 after the second. A sure start that no core
+    // reset meets within ACCESS_SLACK performs the write. When the core reset
+    // covers every possible start, nothing is performed, and otherwise the
+    // write may or may not have happened. For a core register only starts
+    // after the last core reset count.
+    function void access_resolve(longint known_until);
+      longint last_reset;
+      bit possible;
+      bit sure;
+      if (window.write) begin
+        last_reset = -1;
+        if (core_register(window.address) && window.reset_cycles.size() > 0) begin
+          last_reset = window.reset_cycles[$];
+        end
+        possible = 0;
+        sure = 0;
+        if (window.taken) begin
+          for (longint c = window.taken_cycle + 3; c <= window.dropped_cycle + 3; c++) begin
+            if (c <= last_reset || window.reset_between(c, c)) begin
+              continue;
+            end
+            possible = 1;
+            if (c >= window.taken_cycle + 4 && c <= window.dropped_cycle + 1 && c + ACCESS_SLACK <= known_until
+                && !window.reset_between(c + 1, c + ACCESS_SLACK)) begin
+              sure = 1;
+            end
+          end
+        end
+        if (sure) begin
+          window.outcome = "performed";
+          writes_performed++;
+          write_perform(window.address, window.data, 1);
+        end else if (possible) begin
+          window.outcome = "perhaps performed";
+          writes_uncertain++;
+          write_perform(window.address, window.data, 0);
+        end else begin
+          window.outcome = "not performed";
+          writes_withdrawn++;
+          write_withdraw();
+        end
+        last_abandoned = window;
       end
       window = null;
+    endfunction
+
+    // A station high-word write that was not performed leaves the entry as it was
+    function void write_withdraw();
+      station_state entry;
+      station_state saved;
+      int station;
+      saved = window.entry_before;
+      if (saved == null) begin
+        return;
+      end
+      station = (window.address - REG_STATION) >> 1;
+      entry = stations[station];
+      entry.loaded = saved.loaded;
+      entry.address = saved.address;
+      entry.user = saved.user;
+      entry.mcs = saved.mcs;
+      entry.changing = saved.changing;
+      entry.old_address = saved.old_address;
+      entry.change_start = saved.change_start;
+      entry.change_end = saved.change_end;
+      if (entry.loaded) begin
+        entry.address_history.push_back(entry.address);
+      end
+      foreach (window.offered_copies[i]) begin
+        void'(window.offered_copies[i].addresses.pop_back());
+      end
     endfunction
 
     // Apply a write, which may not have happened when certain is 0
@@ -1660,7 +1800,8 @@ package fm_model;
       users[user].requests_in_flight--;
       copy = planned_copy(user);
       if (copy == null) begin
-        if (plan_busy && users[user].copies.size() > users[user].planned) begin
+        if (plan_busy && users[user].copies.size() > users[user].planned
+            && users[user].copies[users[user].planned].visit.earliest <= plan_snapshot) begin
           fail($sformatf("bench: request for user %0d while a plan that may include it is in flight", user));
           return;
         end

@@ -807,6 +807,7 @@ module fm_tb;
   int host_address = 0;
   logic [31:0] host_data = '0;
   bit host_first_cycle = 0;
+  bit host_sampled = 0;
   bit host_done = 0;
   logic [31:0] host_read_data = '0;
   int host_waited = 0;
@@ -822,7 +823,6 @@ module fm_tb;
         if (reg_ack) begin
           fail("reg_ack is 1 while the reg_clk reset is in effect");
         end
-        model.reg_reset();
       end else begin
         if (reg_ack && !reg_ack_before && host_state != HOST_REQUEST) begin
           fail("reg_ack rose without a request");
@@ -853,10 +853,17 @@ module fm_tb;
           model.access_open(host_write, host_address, host_data);
           reg_accesses++;
           host_waited = 0;
+          host_sampled = 0;
           host_state = HOST_REQUEST;
         end
       end
       HOST_REQUEST: begin
+        // A request first seen on the edge at which the reset takes effect,
+        // or later, is never taken
+        if (!host_sampled) begin
+          model.access_sampled(!reg_sync1 && !reg_sync2);
+          host_sampled = 1;
+        end
         if (reg_sync2) begin
           model.access_abandon();
           reg_abandoned++;
@@ -1892,6 +1899,8 @@ module fm_tb;
     drain();
     check_quiet();
     report($sformatf("%0d core resets, %0d register accesses abandoned", core_resets, reg_abandoned));
+    report($sformatf("abandoned writes: %0d performed, %0d not performed, %0d perhaps performed", model.writes_performed,
+                     model.writes_withdrawn, model.writes_uncertain));
     if (walks_cut == 0) begin
       fail("bench: no core reset was seen to cut a walk");
     end
@@ -2010,6 +2019,76 @@ module fm_tb;
     drain();
     check_quiet();
     report($sformatf("%0d core resets, %0d register accesses abandoned", core_resets, reg_abandoned));
+    report($sformatf("abandoned writes: %0d performed, %0d not performed, %0d perhaps performed", model.writes_performed,
+                     model.writes_withdrawn, model.writes_uncertain));
+  endtask
+
+  // A sequence write raised after edge raise_edge from the reg_rst_n fall,
+  // read back in the first cycle after the reset. The reset takes effect on
+  // edge 3, so a request raised after edge 2 is never taken, and one raised
+  // after edge 1 reaches the core side unless the core reset holds it.
+  task automatic reset_edge_write(int raise_edge, bit core, logic [31:0] value, logic [31:0] expected, string outcome);
+    int address;
+    logic [31:0] unused;
+    logic [31:0] data;
+    bit done;
+    string name;
+
+    address = REG_SEQUENCE + 9;
+    name = $sformatf("write of %08h raised after edge %0d of the reg_clk reset", value, raise_edge);
+    if (core) begin
+      name = {name, " with the core reset"};
+    end
+
+    // pin low between two edges
+    @(posedge reg_clk);
+    #(0.5 + 0.1 * random_below(int'(reg_period * 10.0) - 10));
+    fork
+      pulse_resets(core, 1, 100.0 + random_below(51));
+    join_none
+
+    // the host takes the command on the edge after which reg_req rises
+    repeat (raise_edge - 1) begin
+      @(posedge reg_clk);
+      #(0.1 * reg_period);
+    end
+    reg_access(1, address, value, unused, done);
+    if (done) begin
+      fail($sformatf("bench: the %s was not abandoned", name));
+    end
+
+    // read in the first cycle after the reset
+    while (!reg_sync2) begin
+      @(posedge reg_clk);
+    end
+    reg_access(0, address, '0, data, done, 1);
+    if (model.last_abandoned == null || model.last_abandoned.data !== value || model.last_abandoned.outcome != outcome) begin
+      fail($sformatf("bench: the model did not find the %s %s", name, outcome));
+    end
+    if (!done || data !== expected) begin
+      fail($sformatf("the %s: register %03h read %08h after the reset, expected %08h", name, address, data, expected));
+    end
+    report($sformatf("%s: %s, read %08h", name, outcome, data));
+  endtask
+
+  // Writes raised in the last reg_clk cycles before the reg_clk reset takes effect
+  task automatic test_reset_edge();
+    logic [31:0] kept;
+    logic [31:0] withdrawn;
+    logic [31:0] performed;
+
+    for (int round = 0; round < 3; round++) begin
+      kept = random_word();
+      withdrawn = kept ^ (32'h1 << random_below(32));
+      performed = ~kept;
+      reg_write(REG_SEQUENCE + 9, kept);
+      reg_check(REG_SEQUENCE + 9);
+
+      reset_edge_write(2, 0, withdrawn, kept, "not performed");
+      reset_edge_write(1, 0, performed, performed, "performed");
+      reset_edge_write(1, 1, kept, performed, "not performed");
+      reset_edge_write(2, 1, withdrawn, performed, "not performed");
+    end
   endtask
 
   // Watchdog
@@ -2041,6 +2120,7 @@ module fm_tb;
       "pages": test_pages();
       "resets": test_resets();
       "crossing": test_crossing();
+      "reset_edge": test_reset_edge();
       default: fail({"unknown test ", test_name});
     endcase
     pass();
