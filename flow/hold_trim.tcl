@@ -150,6 +150,79 @@ dict for {name original} $swaps {
 puts "TRIM: [dict size $swaps] cells swapped to a slower Vt"
 set after [short_endpoints 0.0]
 puts "TRIM: [dict size $after] endpoints miss hold after the swaps"
+
+# Slew misses
+# The route from the guides can leave a net a little over the 320 ps limit
+# where a weak driver has a long wire (a scan flop's QN with 24 fF in the
+# run of runs/register_port_reset.rst). Its driver goes to the next faster
+# flavor (R to L, L to SL), which has the same footprint and pins, so again
+# no wire changes. A swap is kept only if the pin's slew falls and no
+# endpoint newly misses hold at any corner.
+proc faster_flavor {master_name} {
+  if {![regexp {^(.*_ASAP7_75t_)(R|L)$} $master_name -> base flavor]} {
+    return ""
+  }
+  set master [[ord::get_db] findMaster $base[dict get {R L L SL} $flavor]]
+  if {$master eq "NULL"} {
+    return ""
+  }
+  return $master
+}
+
+# Pins over their slew limit, from the timer's report, with their slew
+proc slew_misses {} {
+  with_output_to_variable report {
+    report_check_types -max_slew -violators
+  }
+  set misses [dict create]
+  foreach line [split $report "\n"] {
+    if {[regexp {^(\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+) \(VIOLATED\)} $line -> name limit slew slack]} {
+      dict set misses $name $slew
+    } elseif {[string match "*VIOLATED*" $line]} {
+      error "TRIM: slew report line not read: $line"
+    }
+  }
+  return $misses
+}
+
+set slew_before [slew_misses]
+puts "TRIM: [dict size $slew_before] pins over their slew limit"
+set slew_swaps [dict create]
+dict for {name slew} $slew_before {
+  set pin [get_pins $name]
+  set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+  set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+  if {$inst eq "NULL" || [dict exists $slew_swaps [$inst getName]]} {
+    continue
+  }
+  set master [$inst getMaster]
+  set faster [faster_flavor [$master getName]]
+  if {$faster eq "" || ![same_footprint $master $faster]} {
+    puts "TRIM: no faster twin of [$master getName] for [$inst getName]"
+    continue
+  }
+  set missing [dict size [short_endpoints 0.0]]
+  swap_master $inst $faster
+  set slew_after [dict get [concat [list $name 0.0] [slew_misses]] $name]
+  set missing_after [dict size [short_endpoints 0.0]]
+  if {$slew_after >= $slew || $missing_after > $missing} {
+    puts [format "TRIM: %s to %s left: slew %.2f -> %.2f ps, %d -> %d hold misses" \
+      [$inst getName] [$faster getName] $slew $slew_after $missing $missing_after]
+    swap_master $inst $master
+    continue
+  }
+  dict set slew_swaps [$inst getName] [$master getName]
+}
+dict for {name original} $slew_swaps {
+  puts "TRIM swap $name $original -> [[[$block findInst $name] getMaster] getName]"
+}
+puts "TRIM: [dict size $slew_swaps] cells swapped to a faster Vt"
+set slew_after [slew_misses]
+dict for {name slew} $slew_before {
+  set now [expr {[dict exists $slew_after $name] ? [dict get $slew_after $name] : "within the limit"}]
+  puts "TRIM slew $name: $slew ps before, $now after"
+}
+puts "TRIM: [dict size $slew_after] pins over their slew limit after the swaps"
 report_worst_slack -max
 report_worst_slack -min
 
