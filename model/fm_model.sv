@@ -597,6 +597,15 @@ package fm_model;
       outcome = "";
     endfunction
 
+    // Outside test mode the core side finishes an access four core edges
+    // after the reg_clk edge that took it at the earliest, and finishes none
+    // on the edge before the first cycle of a core reset, where the reset's
+    // next value is already set. A reset whose first cycle comes within five
+    // edges of the taking edge therefore always restarts the access.
+    function bit restarted_by_reset();
+      return taken && reset_cycles.size() > 0 && reset_cycles[0] <= taken_cycle + 5;
+    endfunction
+
     function bit reset_between(longint first, longint last);
       foreach (reset_cycles[i]) begin
         if (reset_cycles[i] >= first && reset_cycles[i] <= last) begin

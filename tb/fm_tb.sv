@@ -2071,11 +2071,79 @@ module fm_tb;
     report($sformatf("%s: %s, read %08h", name, outcome, data));
   endtask
 
-  // Writes raised in the last reg_clk cycles before the reg_clk reset takes effect
+  // A SCRATCH read with the core reset pin falling in the middle of core
+  // cycle step, counted from the last core edge before the reg_clk edge that
+  // takes the request. The core side can finish the read on the fourth core
+  // edge after that reg_clk edge at the earliest, and at step 1 the reset
+  // takes effect on exactly that edge.
+  task automatic reset_edge_read(int step, output bit restarted, output bit on_edge, output bit old_value);
+    logic [31:0] value;
+    logic [31:0] data;
+    bit done;
+    realtime request_time;
+    register_window access;
+
+    value = random_word() | 32'h1;
+    reg_write(REG_SCRATCH, value);
+
+    // the host raises reg_req after the next reg_clk edge
+    fork
+      reg_access(0, REG_SCRATCH, '0, data, done);
+    join_none
+    do begin
+      @(posedge reg_clk);
+      #(0.5 * reg_period);
+    end while (host_state != HOST_REQUEST || host_sampled);
+    request_time = reg_edge_time + reg_period;
+
+    // pin low between two core edges
+    while (core_edge_time + core_period < request_time) begin
+      @(posedge core_clk);
+    end
+    #((step + 0.5) * core_period);
+    fork
+      pulse_resets(1, 0, 100.0);
+    join_none
+
+    while (!host_sampled) begin
+      @(posedge reg_clk);
+    end
+    access = model.window;
+    if (access == null || access.address != REG_SCRATCH) begin
+      fail($sformatf("bench: the SCRATCH read of step %0d closed before the core reset", step));
+      return;
+    end
+    while (!core_sync2) begin
+      @(posedge core_clk);
+    end
+    wait_reset_over();
+    while (reg_busy) begin
+      @(posedge reg_clk);
+    end
+
+    restarted = access.restarted_by_reset();
+    on_edge = restarted && access.reset_cycles[0] == access.taken_cycle + 5;
+    old_value = !restarted && data === value;
+    if (!done) begin
+      fail($sformatf("bench: the SCRATCH read of step %0d was abandoned", step));
+    end else if (restarted && data !== 32'h0) begin
+      fail($sformatf("SCRATCH read %08h, the value from before a core reset that took effect %0d core edges after the reg_clk edge that took the read, expected 00000000 from the access started again after it",
+                     data, access.reset_cycles[0] - 1 - access.taken_cycle));
+    end
+  endtask
+
+  // Writes raised in the last reg_clk cycles before the reg_clk reset takes
+  // effect, then reads that meet the core reset
   task automatic test_reset_edge();
     logic [31:0] kept;
     logic [31:0] withdrawn;
     logic [31:0] performed;
+    bit restarted;
+    bit on_edge;
+    bit old_value;
+    int restarts;
+    int edge_restarts;
+    int old_values;
 
     for (int round = 0; round < 3; round++) begin
       kept = random_word();
@@ -2089,6 +2157,24 @@ module fm_tb;
       reset_edge_write(1, 1, kept, performed, "not performed");
       reset_edge_write(2, 1, withdrawn, performed, "not performed");
     end
+
+    restarts = 0;
+    edge_restarts = 0;
+    old_values = 0;
+    for (int round = 0; round < 3; round++) begin
+      for (int step = 0; step < 24; step++) begin
+        reset_edge_read(step, restarted, on_edge, old_value);
+        restarts += restarted;
+        edge_restarts += on_edge;
+        old_values += old_value;
+      end
+    end
+    if (edge_restarts == 0 || old_values == 0) begin
+      fail($sformatf("bench: of the SCRATCH reads under a core reset %0d restarted on the completion edge and %0d kept the old value",
+                     edge_restarts, old_values));
+    end
+    report($sformatf("SCRATCH reads under a core reset: %0d started again, %0d of them with the reset on the completion edge, %0d returned the value from before it",
+                     restarts, edge_restarts, old_values));
   endtask
 
   // Watchdog
