@@ -491,3 +491,35 @@ with the built tree after it.
      - not read
      - not read
      - rtl failed after the second reading (36 minutes in), 1,333 registers, 40 macro inputs, as without patience; a first try was killed for memory
+   * - revision A, new layout of the current RTL from an empty folder, global route, ebf82b2 (register_port_reset)
+     - global route
+     - -8.60
+     - -75
+     - +1.14
+     - 0 (after 49 extra iterations, 46 min)
+     - not routed
+     - 54,744 synthesized cells; 29 endpoints on phy_rsp_data
+   * - revision A, detailed route, eco stage and route from the guides, ebf82b2 (register_port_reset)
+     - eco route
+     - +12.31 (eco estimate)
+     - 0
+     - +2.01 (eco estimate)
+     - 0
+     - 0 router markers; 831,745 um; routes 49 min and 1 h 4 min, 36.4 GB
+     - eco stage on sign-off's extraction: -15.07 / -6.66 ps before
+   * - revision A, sign-off --record after the slew trim, 52f4a28 (register_port_reset)
+     - sign-off: SIGNOFF FAIL, 26 passed
+     - +13.5 (SS, sign-off)
+     - 0
+     - +1.12 (FF)
+     - 0
+     - 1 Corner_Spacing marker on M4 (pending)
+     - port skew 67.3 ps against 58.8 at SS (pending); 179.8 mW; 54.5%; density 73.7%
+   * - revision B, current RTL through global route, e134291 (register_port_reset)
+     - global route
+     - -72.48
+     - -1,992
+     - +5.03
+     - 0 (20 extra iterations, 10 min)
+     - not routed
+     - 55,370 synthesized cells; -12.8 ps on a fresh global route

@@ -2,20 +2,20 @@ name,figure,value
 fulmar_mudl,bench_length_evaluators,2
 fulmar_mudl,bench_plan_cycles,47
 fulmar_mudl,bench_words_per_cycle,1
-fulmar_mudl,cell_area_um2,12084.7
+fulmar_mudl,cell_area_um2,12079.2
 fulmar_mudl,core_area_um2,44506.3
 fulmar_mudl,die_area_um2,45477.9
-fulmar_mudl,excepted_endpoints,4524
+fulmar_mudl,excepted_endpoints,4508
 fulmar_mudl,exceptions,12
-fulmar_mudl,hold_slack_ns,0.0016
+fulmar_mudl,hold_slack_ns,0.001121
 fulmar_mudl,max_delays_ns,11.176
 fulmar_mudl,period_ns,1.176
 fulmar_mudl,plan_latency_scaled,94
-fulmar_mudl,power_mw,179.769
-fulmar_mudl,setup_slack_ns,0.000616
-fulmar_mudl,synth_cells,55019
-fulmar_mudl,timed_endpoints,79254
-fulmar_mudl,wire_length_um,826881
+fulmar_mudl,power_mw,179.844
+fulmar_mudl,setup_slack_ns,0.013502
+fulmar_mudl,synth_cells,54744
+fulmar_mudl,timed_endpoints,79026
+fulmar_mudl,wire_length_um,831746
 fulmar_mudl-revb,bench_length_evaluators,2
 fulmar_mudl-revb,bench_plan_cycles,47
 fulmar_mudl-revb,bench_words_per_cycle,1
