@@ -30,7 +30,9 @@ REVB_ABS = $(abspath $(REVB))
 REVB_LOGS = $(REVB_ABS)/logs
 REVB_REPORTS = $(REVB_ABS)/reports
 
-$(eval $(call stamp,revb-synth,$(DONT_USE_CELLS),flow/config.mk $(STAMPS)/revb-src.sha))
+# Its stamp holds revision A's RTL and the RTL patch, not the whole copy, so
+# a change of the bench or the model leaves revision B's layout as it is.
+$(eval $(call stamp,revb-synth,$(DONT_USE_CELLS),flow/config.mk $(RTL_FILES) eco/revb_rtl.patch))
 $(REVB)/synth/fulmar_mudl.v: ORFS_WORK = $(REVB_ABS)/orfs
 $(REVB)/synth/fulmar_mudl.v: RTL_FILES = $(sort $(wildcard $(abspath $(REVB_SRC))/rtl/*.sv))
 $(REVB)/synth/fulmar_mudl.v: $(STAMPS)/revb-synth.sha | $(REVB_SRC)/design.json
