@@ -125,8 +125,9 @@ both modes. The scan ports take 30% of their clock's period in every
 mode. Sign-off's ``sdc`` check holds the constraints of both modes to these
 figures, and it passed in the sign-off run of d31c77c.
 
-The test inputs and the resets have no budget. ``test_mode`` and
-``scan_en`` are constant in each mode, 0 in func and 1 in shift. A reset
+The test inputs and the resets have no budget in sign-off's modes.
+``test_mode`` and ``scan_en`` are constant in each mode, 0 in func and 1 in
+shift, and the budget that the flow gives ``scan_en`` is under "Test". A reset
 pin is an asynchronous input, and the block bounds only its own path from
 the pin to the synchronizer, to one period of the reset's clock (1,176 ps
 for ``core_rst_n`` in func mode, 10 ns otherwise) with no hold check.
@@ -228,9 +229,9 @@ chains     clock     ports                     flops per chain
                      ``scan_out[16]``
 =========  ========  ========================  ===================
 
-The chain lengths are from ``make final-check`` of e7c9e7f on the final
-database of the sign-off run of d31c77c. The parent drives the test inputs
-as follows.
+The chain lengths are from ``make final-check`` on revision A's final
+layout of the current RTL (run record "Register port reset edge and scan_en
+timing"). The parent drives the test inputs as follows.
 
 =========================  ====================  ========================================
 input                      functional            shift
@@ -248,12 +249,17 @@ parent drives them in phase, for example from one test clock. In test mode
 the reset pins bypass the synchronizers and reach their domains at the
 next edge, which lets the tester control the resets directly. ``scan_en``
 changes only between shift and capture, with the clocks at the shift
-period. The flow built its tree for an input budget of 3.0 ns (30% of the
-shift period) from the mean clock arrival, while sign-off holds it
-constant in each mode.
+period. The flow times it to the loads of both clocks with an input budget
+of 3.0 ns (30% of the shift period) from each clock's mean arrival, and
+repairs setup and hold on those paths. Its reg_clk loads are chain 16's
+scan enables and the test enables of the reg_clk clock gates. Sign-off
+holds ``scan_en`` constant in both of its modes and times none of these
+paths, so ``make scan-enable-timing`` measures them on the final layout
+with sign-off's parasitics, setup at SS and hold at FF, and fails on a
+negative slack.
 
 The scan shift simulation shifted through all 17 chains of the final
-netlist with these inputs and passed (e7c9e7f, on the same database). We
+netlist with these inputs and passed (on the same layout). We
 constrain no capture mode of its own. A capture at the shift period has
 the func mode's data paths, timed at 1.176 ns, and the shift mode's reset
 bypass, so it is covered, but capture at speed with ``test_mode`` at 1 is
@@ -378,17 +384,17 @@ budget.
 Known limits
 ------------
 
-The third closure run (run record "Third closure run") built final
-layouts of both revisions with 0 router and 0 DRC violations. Release 1.0
-(commit d1a7f50, run record "Release 1.0 sign-off runs") passed the
-sign-off command's plain bars on them in both revisions. At its release
-bars, revision A passed in a run alone on the machine, on its layout
-rebuilt from an empty build folder (run record "Release bars: the rtl
-check alone and under load"); revision B's release run has failed only
-beside other runs, on rtl, and has not yet been run alone. Our own clock
-figures and placement density targets are not met, and stand in the
-pending list of the sign-off configuration; every open item is listed in
-the README.
+Release 1.0 (commit d1a7f50, run record "Release 1.0 sign-off runs")
+passed the sign-off command's plain bars in both revisions, and its
+release bars in revision A, on the RTL before the register port's reset
+edge was mended. On the current RTL, revision A's new layout passes timing
+in both modes at every corner, the electrical class, drop, DRC and LVS,
+but misses the port skew at the PHY response registers and has one
+spacing marker on M4 (run record "Register port reset edge and scan_en
+timing"), so it is not signed off. Revision B of the current RTL has not
+been routed. Our own clock figures and placement density targets are not
+met either. Every miss stands in the pending list of the sign-off
+configuration, and every open item is listed in the README.
 
 .. list-table:: Revision A
    :header-rows: 1
@@ -398,13 +404,21 @@ the README.
      - figure
      - cause
    * - core_clk insertion, SS
-     - 236.1 to 343.3 ps at the registers, mean 288.4 ps, against 280 ps at
-       the latest (third closure run)
-     - The routed tree is slower than its estimate at the tree stage
-       (239.4 to 309.7 ps). Three attempts are in the run record "Clock tree
-       closure". Sign-off's clocks check and the port window pass.
+     - 230.2 to 388.9 ps at the registers, mean 294.7 ps, against 280 ps at
+       the latest (236.1 to 343.3 ps on Release 1.0's layout)
+     - The routed tree is slower than its estimate at the tree stage, most
+       on the branch to the east edge's PHY response registers. Three
+       attempts are in the run record "Clock tree closure". Sign-off's
+       clock slew passes.
+   * - port skew, SS
+     - 28 of 1,146 core_clk port registers up to 67.3 ps from the mean
+       arrival, against 58.8 ps (the PHY response registers)
+     - The same branch: two trunk buffers with 79 and 65 ps of wire delay,
+       SLVT already. The PHY response outputs still meet their budget at
+       the die edge (+13.5 ps at SS), which is timed with the real arrival.
    * - placement density
-     - 72.9% in one 20 um bin above the payload banks, against 70%
+     - 73.7% in one 20 um bin, against 70% (72.9% above the payload banks
+       on Release 1.0's layout)
      - The tree's clock-gate clones, the repair at global route and the
        hold buffers add 13 points to those bins after placement. Three
        attempts are in the run records "Second closure run" and "Third
@@ -426,14 +440,16 @@ the README.
        next-state cones is what the proof does not settle; equivalence
        with the synthesized netlist (equiv) is proved in full.
    * - mutants
-     - 1 of 30 survives
-     - The survivor inverts the scan enable of the queue-write clock
+     - 1 of 30 survives, and on revision A's new layout 1 of 20 in the
+       control group, which the bench kills since (not rerun)
+     - The first survivor inverts the scan enable of the queue-write clock
        gate, which no port shows in functional mode: the registers behind
        the gate reach only the queue macros' write data and a write select
        that ``broadcast_valid`` qualifies.
    * - size
-     - 55,019 cells synthesized, 67,263 in the final layout, against about
-       48,000 planned
+     - 54,744 cells synthesized and 74,773 standard cells, taps included,
+       in the final layout of the current RTL (55,019 synthesized and
+       67,263 placed on Release 1.0's), against about 48,000 planned
      - The plan's figure was an estimate made before the first synthesis
        (specification, section "Sizes").
 

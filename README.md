@@ -13,124 +13,131 @@ frozen design, with revision A's outline, pins, macros and grid.
 
 ![Final layout of revision A: cells in blue, macros outlined and named](runs/layout.png)
 
-*Revision A's final layout from the third closure run (runs/closure_run_3.rst):
+*Revision A's final layout of the current RTL (runs/register_port_reset.rst):
 queue cluster (q0 to q15) and payload banks along the south edge, bitmap,
 station and sequence tables in the north-west, PHY pins on the east edge.
-The routed picture is runs/routed_layout.png, the drop map runs/ir_map.png
-(closure run).*
+The routed picture is runs/routed_layout.png; the drop map runs/ir_map.png
+is still the closure run's.*
 
 ## Status
 
-Release 1.0 is commit d1a7f50 (section "Release 1.0" below). At it,
-`make signoff` of a clean clone, resumed from a build folder whose content
-stamps all held at d1a7f50, gave `SIGNOFF PASS fulmar_mudl: 28 passed` and
-`SIGNOFF PASS fulmar_mudl-revb: 29 passed` (not applicable: lock outside
-the project's checkout, antenna, rebuilt, levels, faults; revision A also
-frozen).
+Neither revision is signed off at the current commit. The RTL of a8c029c
+no longer performs a register write that a reg_clk reset withdrew, and the
+constraints of ebf82b2 time `scan_en` to its reg_clk loads, so both
+revisions need new layouts (runs/register_port_reset.rst).
 
-At the release bars, revision A is signed off: revision A's layout,
-rebuilt from an empty build folder at f0faa03 (Release 1.0's flow and
-sources), gave `SIGNOFF PASS fulmar_mudl: 29 passed` under
-`signoff run signoff/fulmar_mudl.toml --release`, run alone on the
-machine, with lock and record passing (runs/release_bars.rst). The rtl
-check passed with 7 of 55,592 points of the RU allocator on random cycles,
-which the release bars accept. Release 1.0's failing release runs had
-shared the machine with two more sign-off runs; the same load, repeated,
-sent the rtl check to a second reading of the RTL after about 35 minutes,
-which failed with the same figures, with or without `patience = 3`. Run
-release sign-off with the machine to itself. Revision B's release run on
-its Release 1.0 layout is still open: its layout was not rebuilt on this
-machine; a release-bars run on its global-route database passed rtl with
-6 points on random cycles. The figures of this paragraph come from the
-runs of runs/release_bars.rst, at f0faa03.
+Revision A was laid out again from an empty build folder at ebf82b2, with
+the trim stage of 52f4a28. Its sign-off run gave `SIGNOFF FAIL
+fulmar_mudl: 26 passed; failed: routing, clocks`. Timing, electrical,
+drop, DRC, LVS, equivalence and rtl pass. The port registers of
+`phy_rsp_data` on the east edge are clocked up to 67.3 ps after the mean
+at SS, against 58.8 ps, and one Corner_Spacing marker on M4 remains. Both
+stand in `signoff/pending` with their figures and need an ECO on the final
+database that changes wires. No release-bars run was made on this layout.
 
-Figures below come from that `make signoff` run (runs/release_1.0.rst), on
-the final layouts of the third closure run (runs/closure_run_3.rst, the
-flow of ca17d3b): 0 router and 0 DRC violations, hold trimmed on the
-routed database.
+Revision B of the current RTL was synthesized and placed through global
+route (setup -72.5 ps there after repair, -12.8 ps on a fresh global
+route). Its routes, eco stage and sign-off are open, so its figures below
+are still Release 1.0's, on the RTL before a8c029c.
+
+Release 1.0 (d1a7f50, section "Release 1.0") signed off both revisions on
+the RTL before a8c029c at the plain bars, and revision A also at the
+release bars (runs/release_bars.rst). Release runs need the machine to
+themselves: beside two more sign-off runs, the rtl check went on to a
+second reading of the RTL after about 35 minutes and failed.
 
 Our own targets are not all met, and each miss stands in `signoff/pending`
-with its figure and cause: the clock figures (latest register at 343.3 ps
-in revision A and 339.8 ps in revision B, against 280 ps) and placement
-density (72.9% and 73.6% against 70%), each after three recorded
-attempts. Our other checks pass on the same layouts.
+with its figure and cause: the clock figures (latest register at 388.9 ps
+in revision A's new layout, against 280 ps) and placement density (73.7%
+against 70%), each after three recorded attempts. Our other checks pass
+on revision A's new layout, among them the new `scan_en` timing check.
 
 Revision B is specified, reviewed (doc/design_review.rst, B1 to B11),
-patched in `eco/`, built from revision A's grid database, and its final
-layout equals revision A's in outline, rows, pins, macros, taps, supply
-shapes and vias (0 differences).
+patched in `eco/` and built from revision A's grid database. Its Release
+1.0 final layout equals revision A's in outline, rows, pins, macros, taps,
+supply shapes and vias (0 differences).
 
 ## Targets and results
 
-Sign-off figures come from the sign-off runs of `make signoff` at
-d1a7f50 (runs/release_1.0.rst) on the trimmed final layouts of the third
-closure run (flow of ca17d3b; runs/closure_run_3.rst); the `--record` runs
-of that run record gave the same figures. Figures that rest on an SRAM arc
-use the kit's typical-only macro views and are estimates.
+Revision A's figures come from the sign-off run (`--record`) on its
+trimmed final layout of the current RTL, 52f4a28, and our checks on it
+(runs/register_port_reset.rst). Revision B's figures are still those of
+`make signoff` at d1a7f50 (Release 1.0, runs/release_1.0.rst) on the third
+closure run's final layout, whose RTL predates a8c029c. Figures that rest
+on an SRAM arc use the kit's typical-only macro views and are estimates.
 
-| target | limit | revision A | revision B |
+| target | limit | revision A (current RTL) | revision B (Release 1.0 layout) |
 |---|---|---|---|
-| setup, func, 5% OCV | slack >= 0 | +0.62 ps SS, +139.3 TT, +194.0 FF | +8.30 ps SS, +135.7 TT, +190.1 FF |
-| hold, every mode and corner | slack >= 0 | +1.60 ps FF, +8.28 TT, +17.31 SS (trimmed; -3.19 ps at FF before the trim) | +1.11 ps FF, +8.41 TT, +17.64 SS (trimmed; -0.24 ps at FF before the trim) |
+| setup, func, 5% OCV | slack >= 0 | +13.5 ps SS, +110.4 TT, +160.7 FF | +8.30 ps SS, +135.7 TT, +190.1 FF |
+| hold, every mode and corner | slack >= 0 | +1.12 ps FF, +7.63 TT, +14.71 SS (trimmed; -0.74 ps at FF before the trim) | +1.11 ps FF, +8.41 TT, +17.64 SS (trimmed) |
 | static IR drop | <= 3% per rail | 2.63% (18.4 mV) at 179.8 mW | 2.63% (18.4 mV) at 179.5 mW |
-| data slew and load | Liberty's 320 ps and limits | no pin over (2 pins, worst 394.6 ps, in the closure run) | no pin over |
-| clock-pin slew | <= 60 ps at TT | 35.4 ps (51.6 at SS), clock figures | 35.6 ps (51.7 at SS), clock figures |
-| core_clk insertion at SS | latest register <= 280 ps | 236.1 to 343.3 ps, mean 288.4 ps (open) | 238.2 to 339.8 ps, mean 293.0 ps (open) |
+| data slew and load | Liberty's 320 ps and limits | no pin over (worst 305.3 ps at SS, after the slew trim; 3 pins at 344.7 ps before it) | no pin over |
+| clock-pin slew | <= 60 ps at TT | 36.8 ps (54.4 at SS) | 35.6 ps (51.7 at SS) |
+| port skew at port registers | within 5% of the period of the mean arrival | 67.3 ps at SS against 58.8 ps, 28 of 1,146 core_clk port registers (open) | passes |
+| core_clk insertion at SS | latest register <= 280 ps | 230.2 to 388.9 ps, mean 294.7 ps (open) | 238.2 to 339.8 ps, mean 293.0 ps (open) |
 | port budgets, drivers, loads, derates | as the specification | sdc, constrained, exceptions pass | sdc, constrained, exceptions pass |
+| `scan_en` in the shift budget | slack >= 0 to the loads of both clocks | setup +5,074.6 ps (core_clk), +5,518.3 ps (reg_clk); hold +124.9 ps, +33.0 ps (`make scan-enable-timing`) | not measured (the constraint is newer than the layout) |
 | assembler throughput | >= 1 word per cycle | 1.0 | 1.0 |
 | plan latency x evaluators | <= 160 | 47 x 2 = 94 | 47 x 2 = 94 |
-| planned size | corrected to the design (doc/spec.rst, Sizes) | 55,019 synthesized, 67,263 placed | 55,245 synthesized, 67,362 placed |
+| planned size | corrected to the design (doc/spec.rst, Sizes) | 54,744 synthesized, 74,773 placed with taps | 55,245 synthesized, 67,362 placed |
 | utilization | <= 56% | 54.5% final | 54.4% final |
-| placement density | <= 70% in every 20 um bin | 72.9% in one bin (open, three attempts) | 73.6% in one bin (open) |
-| SLVT share | <= 32% of cells | 8.9% (`make vt-share`) | 8.9% (`make revb-vt-share`) |
-| routing | no overflow, no violation | 0 overflow at global route; 0 router, 0 DRC markers; lvs passes | the same |
-| logic equivalence | final netlist equals synthesis and RTL | equiv passes; rtl passes with 7 of 55,592 points on random cycles, at the plain bars and at the release bars run alone (runs/release_bars.rst) | equiv passes; rtl passes with 6 of 55,600 points on random cycles at the plain bars; the release run on the final layout is open |
+| placement density | <= 70% in every 20 um bin | 73.7% in one bin (open, three attempts) | 73.6% in one bin (open) |
+| SLVT share | <= 32% of cells | 8.7% (`make vt-share`) | 8.9% (`make revb-vt-share`) |
+| routing | no overflow, no violation | 0 overflow at global route; 0 router markers; 1 Corner_Spacing marker on M4 in sign-off's deck (open); lvs and drc pass | 0 overflow; 0 router, 0 DRC markers; lvs passes |
+| logic equivalence | final netlist equals synthesis and RTL | equiv passes; rtl passes with 7 of 55,592 points on random cycles, at the plain bars | equiv passes; rtl passes with 6 of 55,600 points on random cycles at the plain bars |
 | coverage | 90% of lines and branches | 100% of lines, 99.7% of branches | 100%, 99.7% |
-| mutants | 26 of 30, 14 of 20 in control | 29 of 30 | 29 of 30 |
+| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 (survivor 96 has a killing test since, not yet rerun) | 29 of 30 |
 | scan shift, four-state | every chain flushes, no unknown control output | 17 chains pass; pass at 1455.2 ns | 17 chains pass |
-| frozen design | revision A's outline, pins, macros, grid | - | 0 differences against revision A's final layout |
-| hand-off views | each view timed against the block | 10 port paths, setup and hold, within 12 ps of the database at SS, TT and FF (`make views` at d1a7f50) | the same, within 12 ps |
+| frozen design | revision A's outline, pins, macros, grid | - | 0 differences against revision A's Release 1.0 final layout |
+| hand-off views | each view timed against the block | not rebuilt on this layout | within 12 ps at SS, TT and FF (`make views` at d1a7f50) |
 
 ## Closed and open
 
 Closed: the specification, interface, design review and integration notes
-(`doc/`), the reference model and testbench, the frozen RTL, revision B's
-patches, constraints by mode, the flow from synthesis to GDS for both
-revisions with the eco stage, the eco route from the guides and the hold
-trim on the routed database, the supply grid sized from the workload's
-current, the electrical class (second attempt: slew repair on sign-off's
-extraction and the slowest nets at double spacing), and hold (the trim
-swapped 3 and 7 launching registers to RVT; hold at FF +1.60 ps in A and +1.11 ps in B).
+(`doc/`), the reference model and testbench, the RTL with the register
+port's reset edge mended, revision B's patches, constraints by mode with
+`scan_en` timed to the loads of both clocks, the flow from synthesis to GDS
+for both revisions with the eco stage, the eco route from the guides and
+the trim on the routed database (hold by slower and slew by faster Vt
+twins), the supply grid sized from the workload's current, and, on
+revision A's new layout, timing in both modes at every corner, the
+electrical class, drop, DRC and LVS.
 
-Open (the first two stand in `signoff/pending`; the others are not rows
+Open (the first four stand in `signoff/pending`; the others are not rows
 that the sign-off command reads):
 
-- Clock figures: the latest register at 343.3 ps (A) and 339.8 ps (B)
-  against 280 ps, after three recorded attempts (runs/clock_tree_2.rst).
-  Sign-off's own clocks check passes.
-- Placement density: 72.9% (A) and 73.6% (B) against 70% after three
-  attempts (runs/closure_run_2.rst, runs/closure_run_3.rst): a lower
-  placer target reached 67.6% at global route but lost setup, a partial
-  blockage moved the peak to the next bin, and fewer clock-gate clones
-  gave their room to hold buffers.
-- Revision B at the release bars: Release 1.0's release run of revision B
-  failed on rtl while it shared the machine; it has not been run again
-  alone on revision B's final layout, which was not rebuilt on this
-  machine (two routes of about 1 h 25 min each, one at a time). A
-  release-bars run on its global-route database passed rtl with 6 points
-  on random cycles (runs/release_bars.rst).
-- The rtl check under load: revision A's release run beside two more
-  sign-off runs left the first reading of the RTL for a second one
-  (`read_slang-optimised`) after about 35 minutes, as Release 1.0's
-  failing runs had, and failed with the same 1,333 registers and 40 macro
-  inputs. With `patience = 3` it switched at the same point, so patience
-  does not mend it; release runs must have the machine to themselves.
-  The 7 allocator points rest on random cycles in every run; they come
-  from synthesis (the same points on the placed database) and are built
-  on population counts of `user_valid`. A form of those counts that the
-  proof settles would shorten the first reading; it needs a new synthesis
-  and layout of both revisions and was not begun.
-- One mutant survives in both revisions (the scan enable of the
+- Port skew in revision A's new layout: the PHY response registers on the
+  east edge are clocked up to 67.3 ps after the mean arrival at SS
+  (58.8 ps allowed; 28 of 1,146 port registers). Their branch runs
+  through two trunk buffers with 79 and 65 ps of wire delay, all SLVT
+  already. The mend changes that branch on the final database, and was
+  not begun.
+- One Corner_Spacing marker on M4 (net16199 and net20125 at 230.118,
+  102.324 um) in revision A's new layout, which the router did not mark.
+  The mend routes one of the nets again by an ECO.
+- Clock figures: the latest register at 388.9 ps in revision A's new
+  layout (343.3 ps on Release 1.0's layout, 339.8 ps in B's) against
+  280 ps, after three recorded attempts (runs/clock_tree_2.rst).
+  Sign-off's clock slew passes.
+- Placement density: 73.7% (A's new layout) and 73.6% (B) against 70%
+  after three attempts (runs/closure_run_2.rst, runs/closure_run_3.rst):
+  a lower placer target reached 67.6% at global route but lost setup, a
+  partial blockage moved the peak to the next bin, and fewer clock-gate
+  clones gave their room to hold buffers.
+- Revision B of the current RTL: laid out through global route only. Its
+  detailed route, eco stage, trim, final layout and sign-off at the plain
+  and the release bars are still to run, each route needing about 36 GB,
+  one at a time.
+- The release bars on the current RTL: no release run was made. The rtl
+  check of the plain run passed on the first reading with the same 7
+  allocator points on random cycles. Release runs must have the machine
+  to themselves (runs/release_bars.rst), and a form of the allocator's
+  population counts that the proof settles was not begun.
+- Mutants: the sign-off run on revision A's new layout left survivor 96
+  (the `core_rst_next` term of `access_done` stuck at 1). The bench's
+  reset_edge run now kills it on a mutated copy (29cd796); the mutants
+  check has not been rerun since.
+- Mutant 9 survives in both revisions (the scan enable of the
   queue-write clock gate inverted, which holds the gate open while no queue
   is written). The registers behind that gate feed only the queue macros'
   write data and a one-hot write select that `broadcast_valid` qualifies,
@@ -157,11 +164,16 @@ that the sign-off command reads):
 - Weaknesses in the scripts, not mended: `flow/hold_trim.tcl` repeats the
   footprint and pin procedures of `flow/eco.tcl`, and the sign-off
   configurations of the routed and the eco databases are two copies of one
-  (both are stage inputs, so an edit would change stamps that the
-  release's layouts hold); the extraction recipes in the Makefile and
-  `flow/revb.mk` are also two copies of one (kept as the release ran
-  them); and the hold trim's closing `report_worst_slack` printed
-  -553.35 ps that no path in any scene backs (runs/closure_run_3.rst).
+  (both are stage inputs, so an edit reruns the eco stage and its route
+  from the guides); the extraction recipes in the Makefile and
+  `flow/revb.mk` are also two copies of one; and the trim's closing
+  `report_worst_slack` printed -553.35 ps in the third closure run and
+  -4003.92 ps on revision A's new layout, which no path backs (a fresh
+  session on the same database read +13.50 ps, sign-off +13.5 ps).
+- Two `make` processes in one build folder at once can race on a stamp
+  file (`mv: cannot stat build/stamps/synth.sha.new`, seen with three own
+  checks started together). Run one `make` at a time; it can run several
+  targets with `-j`.
 
 ## Using it
 
@@ -187,9 +199,12 @@ the ASAP7 kit under `$FLOW_HOME/platforms/asap7`.
 when the content of their inputs changes. `build/` holds every product and is
 never committed. `make signoff` also runs our own checks on each final
 layout: the floorplan and scan targets, the SLVT share, the four-state
-simulation, the scan shift simulation and the clock figures
-(`scripts/clock_figures.sh`), and for revision B the frozen comparison with
-revision A. Each of them is seen to reject a bad input from `tests/cases/`.
+simulation, the scan shift simulation, the clock figures
+(`scripts/clock_figures.sh`) and the `scan_en` timing to the loads of both
+clocks (`scripts/scan_enable_timing.sh`, which sign-off does not time
+because it holds `scan_en` constant in each mode), and for revision B the
+frozen comparison with revision A. Each of them is seen to reject a bad
+input from `tests/cases/`.
 
 ## Layout of the repository
 
@@ -201,7 +216,7 @@ revision A. Each of them is seen to reject a bad input from `tests/cases/`.
 | `doc/` | specification, interface, design review, integration notes |
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | ORFS synthesis settings, the Tcl stages from floorplan on, revision B's flow (`revb.mk`) and the views (`views.mk`) |
-| `scripts/` | our own checks: four-state, scan shift, clock figures, views check, drop map |
+| `scripts/` | our own checks: four-state, scan shift, clock figures, `scan_en` timing, views check, drop map |
 | `signoff/` | sign-off configurations of both revisions, the locked limits and the pending list |
 | `runs/` | the table of runs and a record of each run that decided something |
 | `tests/cases/` | bad inputs that the project's own checks must reject |
@@ -211,7 +226,9 @@ revision A. Each of them is seen to reject a bad input from `tests/cases/`.
 Release 1.0 is commit d1a7f50: the RTL, revision B's patches, the flow of
 ca17d3b (the eco stage, the route from the guides and the hold trim), the
 constraints, both sign-off configurations and the pending list as they are
-there. Later commits add records and documents only.
+there. Commits up to 2cde5a1 add records and documents only; a8c029c
+changes the RTL, ebf82b2 the constraints and 52f4a28 the trim stage, so
+the current commit is not Release 1.0.
 
 `make signoff` ran in a clone of main at d1a7f50 with no local change. Its
 build folder held the third closure run's final layouts of both revisions,
