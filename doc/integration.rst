@@ -440,9 +440,8 @@ configuration, and every open item is listed in the README.
        next-state cones is what the proof does not settle; equivalence
        with the synthesized netlist (equiv) is proved in full.
    * - mutants
-     - 1 of 30 survives, and on revision A's new layout 1 of 20 in the
-       control group, which the bench kills since (not rerun)
-     - The first survivor inverts the scan enable of the queue-write clock
+     - 1 of 30 survives
+     - The survivor inverts the scan enable of the queue-write clock
        gate, which no port shows in functional mode: the registers behind
        the gate reach only the queue macros' write data and a write select
        that ``broadcast_valid`` qualifies.

@@ -171,7 +171,9 @@ The surviving mutant 96 got a better test: the reset_edge run now sweeps
 a core reset across a SCRATCH read (29cd796), and fails on the mutated RTL
 with "SCRATCH read 0c17cf27, the value from before a core reset that took
 effect 4 core edges after the reg_clk edge that took the read, expected
-00000000". The mutants check was not run again after it.
+00000000". ``signoff run signoff/fulmar_mudl.toml --only mutants``
+afterwards caught 29 of 30 and 20 of 20 in the control group, with only
+survivor 9 left.
 
 Our own checks on the trimmed layout::
 
@@ -205,10 +207,15 @@ incremental route of the repair rounds. Revision B on the current RTL is
 therefore not signed off, and its figures in the README are still Release
 1.0's, on the RTL before a8c029c.
 
+Revision B's synthesis stamp held the stamp of its whole patched copy,
+bench and model included, so the bench change of 29cd796 sent its layout
+back to synthesis. The stamp now holds revision A's RTL and
+``eco/revb_rtl.patch`` only (6038c01), and revision B's stages through
+global route were run again from synthesis at that commit.
+
 Not run
 -------
 
 - Revision B's detailed route, eco stage, trim, final layout and sign-off.
 - A release-bars run of either revision on the current RTL.
 - The ECOs for the port skew and the Corner_Spacing marker.
-- The mutants check after 29cd796.

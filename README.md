@@ -86,7 +86,7 @@ on an SRAM arc use the kit's typical-only macro views and are estimates.
 | routing | no overflow, no violation | 0 overflow at global route; 0 router markers; 1 Corner_Spacing marker on M4 in sign-off's deck (open); lvs and drc pass | 0 overflow; 0 router, 0 DRC markers; lvs passes |
 | logic equivalence | final netlist equals synthesis and RTL | equiv passes; rtl passes with 7 of 55,592 points on random cycles, at the plain bars | equiv passes; rtl passes with 6 of 55,600 points on random cycles at the plain bars |
 | coverage | 90% of lines and branches | 100% of lines, 99.7% of branches | 100%, 99.7% |
-| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 (survivor 96 has a killing test since, not yet rerun) | 29 of 30 |
+| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 (`--only mutants` at 29cd796; 19 of 20 in the sign-off run before it) | 29 of 30 |
 | scan shift, four-state | every chain flushes, no unknown control output | 17 chains pass; pass at 1455.2 ns | 17 chains pass |
 | frozen design | revision A's outline, pins, macros, grid | - | 0 differences against revision A's Release 1.0 final layout |
 | hand-off views | each view timed against the block | not rebuilt on this layout | within 12 ps at SS, TT and FF (`make views` at d1a7f50) |
@@ -133,10 +133,6 @@ that the sign-off command reads):
   allocator points on random cycles. Release runs must have the machine
   to themselves (runs/release_bars.rst), and a form of the allocator's
   population counts that the proof settles was not begun.
-- Mutants: the sign-off run on revision A's new layout left survivor 96
-  (the `core_rst_next` term of `access_done` stuck at 1). The bench's
-  reset_edge run now kills it on a mutated copy (29cd796); the mutants
-  check has not been rerun since.
 - Mutant 9 survives in both revisions (the scan enable of the
   queue-write clock gate inverted, which holds the gate open while no queue
   is written). The registers behind that gate feed only the queue macros'
