@@ -211,7 +211,8 @@ Revision B's synthesis stamp held the stamp of its whole patched copy,
 bench and model included, so the bench change of 29cd796 sent its layout
 back to synthesis. The stamp now holds revision A's RTL and
 ``eco/revb_rtl.patch`` only (6038c01), and revision B's stages through
-global route were run again from synthesis at that commit.
+global route were run again from synthesis at that commit, with the same
+figures (setup -72.48 ps, TNS -1,992 ps, hold +5.03 ps).
 
 Not run
 -------
