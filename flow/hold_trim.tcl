@@ -22,16 +22,21 @@ set hold_target 1.0
 set setup_floor 2.0
 set ::trim_corners $corners
 
-proc slower_flavor {master_name} {
-  if {![regexp {^(.*_ASAP7_75t_)(SL|L)$} $master_name -> base flavor]} {
+# The same cell in the next flavor along steps ({SL L L R} is slower),
+# or "" where there is none
+proc next_flavor {master_name steps} {
+  if {![regexp {^(.*_ASAP7_75t_)(SL|L|R)$} $master_name -> base flavor] || ![dict exists $steps $flavor]} {
     return ""
   }
-  set next [dict get {SL L L R} $flavor]
-  set master [[ord::get_db] findMaster $base$next]
+  set master [[ord::get_db] findMaster $base[dict get $steps $flavor]]
   if {$master eq "NULL"} {
     return ""
   }
   return $master
+}
+
+proc slower_flavor {master_name} {
+  return [next_flavor $master_name {SL L L R}]
 }
 
 proc same_footprint {master other} {
@@ -159,14 +164,7 @@ puts "TRIM: [dict size $after] endpoints miss hold after the swaps"
 # no wire changes. A swap is kept only if the pin's slew falls and no
 # endpoint newly misses hold at any corner.
 proc faster_flavor {master_name} {
-  if {![regexp {^(.*_ASAP7_75t_)(R|L)$} $master_name -> base flavor]} {
-    return ""
-  }
-  set master [[ord::get_db] findMaster $base[dict get {R L L SL} $flavor]]
-  if {$master eq "NULL"} {
-    return ""
-  }
-  return $master
+  return [next_flavor $master_name {R L L SL}]
 }
 
 # Pins over their slew limit, from the timer's report, with their slew

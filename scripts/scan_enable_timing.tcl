@@ -32,15 +32,21 @@ if {[info exists ::env(SCAN_EN_SPEF)]} {
 set check [expr {$corner eq "SS" ? "max" : "min"}]
 set kind [expr {$corner eq "SS" ? "setup" : "hold"}]
 foreach clock {core_clk reg_clk} {
-  set paths [find_timing_paths -from [get_ports scan_en] -to [get_clocks $clock] -path_delay $check -group_path_count 1 -endpoint_path_count 1]
+  set paths [find_timing_paths -from [get_ports scan_en] -to [get_clocks $clock] -path_delay $check \
+    -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint]
   if {[llength $paths] == 0} {
     fail "$corner $clock: no timed path from scan_en"
     continue
   }
+  set endpoints [llength $paths]
   set path [lindex $paths 0]
+  foreach other $paths {
+    if {[get_property $other slack] < [get_property $path slack]} {
+      set path $other
+    }
+  }
   set slack [get_property $path slack]
   set endpoint [get_full_name [get_property $path endpoint]]
-  set endpoints [llength [find_timing_paths -from [get_ports scan_en] -to [get_clocks $clock] -path_delay $check -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint]]
   puts [format "%s %s %s: %d endpoints, worst slack %.1f ps at %s, %s" \
     $corner $clock $kind $endpoints $slack $endpoint $parasitics]
   report_checks -from [get_ports scan_en] -to [get_clocks $clock] -path_delay $check -fields {slew capacitance fanout} -digits 1 >> $::env(SCAN_EN_WORK)/${corner}_$clock.rpt
