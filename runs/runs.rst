@@ -507,6 +507,14 @@ with the built tree after it.
      - 0
      - 0 router markers; 831,745 um; routes 49 min and 1 h 4 min, 36.4 GB
      - eco stage on sign-off's extraction: -15.07 / -6.66 ps before
+   * - revision A, sign-off --record before the slew trim, stopped after 17 checks, ebf82b2 (register_port_reset)
+     - sign-off: electrical failed
+     - +13.5 (SS, sign-off)
+     - 0
+     - +1.12 (FF)
+     - 0
+     - not reached
+     - 3 pins at 344.7 ps against 320 ps on one scan-flop net; led to the slew trim of 52f4a28
    * - revision A, sign-off --record after the slew trim, 52f4a28 (register_port_reset)
      - sign-off: SIGNOFF FAIL, 26 passed
      - +13.5 (SS, sign-off)
