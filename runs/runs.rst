@@ -509,9 +509,9 @@ with the built tree after it.
      - eco stage on sign-off's extraction: -15.07 / -6.66 ps before
    * - revision A, sign-off --record before the slew trim, stopped after 17 checks, ebf82b2 (register_port_reset)
      - sign-off: electrical failed
-     - +13.5 (SS, sign-off)
+     - slack passed, figure not read
      - 0
-     - +1.12 (FF)
+     - slack passed, figure not read
      - 0
      - not reached
      - 3 pins at 344.7 ps against 320 ps on one scan-flop net; led to the slew trim of 52f4a28
