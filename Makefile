@@ -36,12 +36,14 @@ all: gds
 # Input hashes
 # A stage reruns when the content of its inputs changes, not their dates. Its
 # stamp holds a hash of its scripts, settings and the previous stage's stamp,
-# and is rewritten only when that hash changes.
+# and is rewritten only when that hash changes. The new hash goes to a file
+# named by the shell's process, so two make runs in one build folder do not
+# take each other's file.
 define stamp
 $(STAMPS)/$(1).sha: FORCE $(filter $(STAMPS)/%,$(3))
 	@mkdir -p $$(@D)
-	@{ echo '$(2)'; sha256sum $(3); } | sha256sum > $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+	@new=$$@.$$$$$$$$.new; { echo '$(2)'; sha256sum $(3); } | sha256sum > $$$$new; \
+	  if cmp -s $$$$new $$@; then rm $$$$new; else mv $$$$new $$@; fi
 endef
 
 # Synthesis (ORFS)

@@ -166,10 +166,12 @@ that the sign-off command reads):
   `report_worst_slack` printed -553.35 ps in the third closure run and
   -4003.92 ps on revision A's new layout, which no path backs (a fresh
   session on the same database read +13.50 ps, sign-off +13.5 ps).
-- Two `make` processes in one build folder at once can race on a stamp
-  file (`mv: cannot stat build/stamps/synth.sha.new`, seen with three own
-  checks started together). Run one `make` at a time; it can run several
-  targets with `-j`.
+- Two `make` processes in one build folder at once raced on a stamp file
+  (`mv: cannot stat build/stamps/synth.sha.new`, seen with three own
+  checks started together). Each process now writes its own temporary
+  file, and five rounds of three concurrent runs left the stamp as it was;
+  the stages themselves are not guarded against two runs at once, so run
+  one `make` at a time for them.
 
 ## Using it
 
