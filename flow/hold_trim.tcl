@@ -186,6 +186,7 @@ proc slew_misses {} {
 set slew_before [slew_misses]
 puts "TRIM: [dict size $slew_before] pins over their slew limit"
 set slew_swaps [dict create]
+set missing [dict size [short_endpoints 0.0]]
 dict for {name slew} $slew_before {
   set pin [get_pins $name]
   set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
@@ -199,7 +200,6 @@ dict for {name slew} $slew_before {
     puts "TRIM: no faster twin of [$master getName] for [$inst getName]"
     continue
   }
-  set missing [dict size [short_endpoints 0.0]]
   swap_master $inst $faster
   set slew_after [dict get [concat [list $name 0.0] [slew_misses]] $name]
   set missing_after [dict size [short_endpoints 0.0]]
@@ -209,6 +209,7 @@ dict for {name slew} $slew_before {
     swap_master $inst $master
     continue
   }
+  set missing $missing_after
   dict set slew_swaps [$inst getName] [$master getName]
 }
 dict for {name original} $slew_swaps {
