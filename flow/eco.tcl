@@ -40,6 +40,110 @@ proc count_misses {label} {
   return $total
 }
 
+# Port skew
+# Registers on port paths must be clocked within 5% of the period (at least
+# 30 ps) of the clock's mean arrival at its registers, at every corner
+# ("Clocks" in the specification). On revision A's layout of ebf82b2 the
+# free-register group buffers of the PHY response registers on the east
+# edge hung on leaves of a branch whose buffer stands 45 um from its parent,
+# and 28 of 1,146 port registers came 59 to 67 ps after the mean at SS.
+# Each group or leaf buffer that drives a port register more than 60% of
+# that limit after the mean at any corner is moved up one level: its input
+# is taken from its parent buffer's input net, which skips one buffer, about
+# 35 to 40 ps at SS. Arrivals are the midway latencies of the SDC's own
+# clock_arrival procedures, as the port budgets use. Scan and reset ports
+# and the scan pins of registers are no port paths here.
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+proc port_register_offsets {clock} {
+  set inputs {}
+  foreach port [all_inputs -no_clocks] {
+    if {![regexp {^(scan_|test_mode|.*_rst_n)} [get_full_name $port]]} {
+      lappend inputs $port
+    }
+  }
+  set outputs {}
+  foreach port [all_outputs] {
+    if {![regexp {^scan_} [get_full_name $port]]} {
+      lappend outputs $port
+    }
+  }
+  set registers [dict create]
+  foreach path [find_timing_paths -from $inputs -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
+    set end [get_property $path endpoint]
+    if {[get_property $end lib_pin_name] ne "D"} {
+      continue
+    }
+    foreach pin [get_pins -quiet -of_objects [get_cells -of_objects $end] -filter "name == CLK"] {
+      dict set registers [get_full_name $pin] 1
+    }
+  }
+  foreach pin [get_fanin -to $outputs -flat -startpoints_only] {
+    dict set registers [get_full_name $pin] 1
+  }
+  lassign [::clock_arrival::measure $clock] name pins means
+  set rows {}
+  dict for {pin corner_times} $pins {
+    if {![dict exists $registers [sta::get_full_name $pin]]} {
+      continue
+    }
+    set offsets {}
+    dict for {corner time} $corner_times {
+      lappend offsets $corner [sta::time_sta_ui [expr {$time - [dict get $means $corner]}]]
+    }
+    lappend rows [list $pin $offsets]
+  }
+  return $rows
+}
+proc report_port_offsets {label clock} {
+  set rows [port_register_offsets $clock]
+  foreach corner $::corners {
+    set widest 0.0
+    set at ""
+    foreach row $rows {
+      set offset [dict get [lindex $row 1] $corner]
+      if {abs($offset) > abs($widest)} {
+        set widest $offset
+        set at [sta::get_full_name [lindex $row 0]]
+      }
+    }
+    puts [format "ECO port skew %-6s %s %s: %d port registers, widest %.1f ps from the mean at %s" \
+      $label $clock $corner [llength $rows] $widest $at]
+  }
+}
+set skew_clock core_clk
+set skew_limit [expr {max(0.05 * [get_property [get_clocks $skew_clock] period], 30.0)}]
+set skew_moves [dict create]
+report_port_offsets before $skew_clock
+foreach row [port_register_offsets $skew_clock] {
+  set late 0
+  dict for {corner offset} [lindex $row 1] {
+    if {$offset > 0.6 * $skew_limit} {
+      set late 1
+    }
+  }
+  if {!$late} {
+    continue
+  }
+  set driver [net_driver [[sta::sta_to_db_pin [lindex $row 0]] getNet]]
+  if {$driver eq "" || [dict exists $skew_moves [$driver getName]]
+      || ![string match BUF* [[$driver getMaster] getName]]} {
+    continue
+  }
+  set parent [net_driver [[$driver findITerm A] getNet]]
+  if {$parent eq "" || ![string match BUF* [[$parent getMaster] getName]]} {
+    continue
+  }
+  dict set skew_moves [$driver getName] [[$parent findITerm A] getNet]
+}
+puts "ECO: [dict size $skew_moves] clock buffers of late port registers to move up one level"
+
 set misses [count_misses before]
 report_worst_slack -max
 report_worst_slack -min
@@ -53,7 +157,7 @@ set buffer_port [expr {[llength [$port_net getITerms]] > 1}]
 # Nothing to mend: the routed database goes on unchanged
 set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 puts "ECO: $electrical slew and capacitance misses"
-if {$misses == 0 && !$buffer_port && $electrical == 0} {
+if {$misses == 0 && !$buffer_port && $electrical == 0 && [dict size $skew_moves] == 0} {
   puts "ECO: no timing or electrical miss on the routed database, so it is copied unchanged"
   file copy -force build/detail_route.odb build/eco.odb
   exit
@@ -69,6 +173,20 @@ set original_insts [dict create]
 foreach inst [$block getInsts] {
   dict set original_insts [$inst getName] [[$inst getMaster] getName]
 }
+
+# The port skew moves; both nets of each moved input are routed again
+set skew_nets [dict create]
+dict for {name net} $skew_moves {
+  set iterm [[$block findInst $name] findITerm A]
+  set old_net [$iterm getNet]
+  $iterm disconnect
+  $iterm connect $net
+  dict set skew_nets [$old_net getName] $old_net
+  dict set skew_nets [$net getName] $net
+  puts "ECO port skew: $name from [$old_net getName] to [$net getName]"
+}
+report_port_offsets after $skew_clock
+count_misses "after skew"
 
 # Setup by Vt swap
 # A cell on a missing SS path takes the next faster flavor of the same cell
@@ -335,7 +453,7 @@ foreach inst [concat $new_insts $resized] {
     }
   }
 }
-set rerouted [dict merge $rerouted $spaced_nets]
+set rerouted [dict merge $rerouted $spaced_nets $skew_nets]
 dict for {name net} $rerouted {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
