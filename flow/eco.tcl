@@ -46,11 +46,13 @@ proc count_misses {label} {
 # ("Clocks" in the specification). On revision A's layout of ebf82b2 the
 # free-register group buffers of the PHY response registers on the east
 # edge hung on leaves of a branch whose buffer stands 45 um from its parent,
-# and 28 of 1,146 port registers came 59 to 67 ps after the mean at SS.
-# Each group or leaf buffer that drives a port register more than 60% of
-# that limit after the mean at any corner is moved up one level: its input
-# is taken from its parent buffer's input net, which skips one buffer, about
-# 35 to 40 ps at SS. Arrivals are the midway latencies of the SDC's own
+# and 28 of 1,146 port registers came 59 to 67 ps after the mean at SS
+# (sign-off's figures); revision B's routed database of the current RTL
+# read up to 97.3 ps here. Each group or leaf buffer that drives a port
+# register more than 60% of that limit after the mean at any corner is
+# moved up the tree: its input is taken from an ancestor buffer's input
+# net, which skips that buffer and those between, about 35 to 40 ps a
+# level at SS. Arrivals are the midway latencies of the SDC's own
 # clock_arrival procedures, as the port budgets use. Scan and reset ports
 # and the scan pins of registers are no port paths here.
 proc net_driver {net} {
@@ -117,32 +119,98 @@ proc report_port_offsets {label clock} {
       $label $clock $corner [llength $rows] $widest $at]
   }
 }
-set skew_clock core_clk
-set skew_limit [expr {max(0.05 * [get_property [get_clocks $skew_clock] period], 30.0)}]
-set skew_moves [dict create]
-report_port_offsets before $skew_clock
-foreach row [port_register_offsets $skew_clock] {
-  set late 0
-  dict for {corner offset} [lindex $row 1] {
-    if {$offset > 0.6 * $skew_limit} {
-      set late 1
+proc pin_latency {inst pin clock} {
+  set sta_pin [sta::find_pin [string map {\\ ""} [$inst getName]]/$pin]
+  set found [::clock_arrival::at_vertex [lindex [$sta_pin vertices] 0] rise 1]
+  set latency [dict create]
+  dict for {corner time} [dict get $found $clock] {
+    dict set latency $corner [sta::time_sta_ui $time]
+  }
+  return $latency
+}
+# The level is chosen on the extracted wires before any move: the gain of
+# going up to an ancestor buffer's input is the latency from that input to
+# the buffer's own at each corner. A buffer goes up to the first level at
+# which its port registers come within 75% of the limit after the mean,
+# two levels at most, and never to one at which any of them would come
+# more than 75% of the limit before it. The estimate leaves out the moved
+# buffer's new input wire and the load it adds to its new net, a few ps,
+# and the quarter of the limit left (14.7 ps at 850 MHz) is for those. Above two levels the input would
+# hang on a trunk net that clocks an eighth of the die (on revision B that
+# net alone took 122 ps at SS), and the new wire to the east edge would
+# make every register below it later. Moves are not judged one after another: a net whose
+# pins change loses its extracted wire, and the tree below it then reads
+# tens of ps early until it is routed again.
+proc late_port_moves {clock limit} {
+  set late [dict create]
+  set earliest [dict create]
+  set latest [dict create]
+  foreach row [port_register_offsets $clock] {
+    set driver [net_driver [[sta::sta_to_db_pin [lindex $row 0]] getNet]]
+    if {$driver eq ""} {
+      continue
+    }
+    set name [$driver getName]
+    dict for {corner offset} [lindex $row 1] {
+      if {$offset > 0.6 * $limit} {
+        dict set late $name $driver
+      }
+      if {![dict exists $earliest $name $corner] || $offset < [dict get $earliest $name $corner]} {
+        dict set earliest $name $corner $offset
+      }
+      if {![dict exists $latest $name $corner] || $offset > [dict get $latest $name $corner]} {
+        dict set latest $name $corner $offset
+      }
     }
   }
-  if {!$late} {
-    continue
+  set moves [dict create]
+  dict for {name driver} $late {
+    if {![string match BUF* [[$driver getMaster] getName]]} {
+      continue
+    }
+    set own [pin_latency $driver A $clock]
+    set inst $driver
+    for {set level 1} {$level <= 2} {incr level} {
+      set parent [net_driver [[$inst findITerm A] getNet]]
+      if {$parent eq "" || ![string match BUF* [[$parent getMaster] getName]]} {
+        break
+      }
+      set above [pin_latency $parent A $clock]
+      set fits 1
+      set early 0
+      dict for {corner offset} [dict get $earliest $name] {
+        set gain [expr {[dict get $own $corner] - [dict get $above $corner]}]
+        if {$offset - $gain < -0.75 * $limit} {
+          set early 1
+        }
+        if {[dict get $latest $name $corner] - $gain > 0.75 * $limit} {
+          set fits 0
+        }
+      }
+      if {$early} {
+        break
+      }
+      dict set moves $name [[$parent findITerm A] getNet]
+      set chosen_level $level
+      if {$fits} {
+        break
+      }
+      set inst $parent
+    }
+    if {[dict exists $moves $name]} {
+      puts [format "ECO port skew: %s up %d level(s), latest register %.1f ps after the mean at SS before" \
+        $name $chosen_level [dict get $latest $name SS]]
+    } else {
+      puts "ECO port skew: $name stays, one level up would put its registers too early"
+    }
   }
-  set driver [net_driver [[sta::sta_to_db_pin [lindex $row 0]] getNet]]
-  if {$driver eq "" || [dict exists $skew_moves [$driver getName]]
-      || ![string match BUF* [[$driver getMaster] getName]]} {
-    continue
-  }
-  set parent [net_driver [[$driver findITerm A] getNet]]
-  if {$parent eq "" || ![string match BUF* [[$parent getMaster] getName]]} {
-    continue
-  }
-  dict set skew_moves [$driver getName] [[$parent findITerm A] getNet]
+  puts "ECO: [dict size $moves] clock buffers of late port registers to move up"
+  return $moves
 }
-puts "ECO: [dict size $skew_moves] clock buffers of late port registers to move up one level"
+set skew_clock core_clk
+set skew_limit [expr {max(0.05 * [get_property [get_clocks $skew_clock] period], 30.0)}]
+report_port_offsets before $skew_clock
+set skew_moves [late_port_moves $skew_clock $skew_limit]
 
 set misses [count_misses before]
 report_worst_slack -max
@@ -174,7 +242,9 @@ foreach inst [$block getInsts] {
   dict set original_insts [$inst getName] [[$inst getMaster] getName]
 }
 
-# The port skew moves; both nets of each moved input are routed again
+# The port skew moves; both nets of each moved input are routed again.
+# The offsets after the moves read the changed nets without wires, so they
+# are early by those nets' wire delay.
 set skew_nets [dict create]
 dict for {name net} $skew_moves {
   set iterm [[$block findInst $name] findITerm A]
