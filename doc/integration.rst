@@ -387,13 +387,12 @@ Known limits
 Release 1.0 (commit d1a7f50, run record "Release 1.0 sign-off runs")
 passed the sign-off command's plain bars in both revisions, and its
 release bars in revision A, on the RTL before the register port's reset
-edge was mended. On the current RTL, revision A's new layout passes timing
-in both modes at every corner, the electrical class, drop, DRC and LVS,
-but misses the port skew at the PHY response registers and has one
-spacing marker on M4 (run record "Register port reset edge and scan_en
-timing"), so it is not signed off. Revision B of the current RTL has not
-been routed. Our own clock figures and placement density targets are not
-met either. Every miss stands in the pending list of the sign-off
+edge was mended. On the current RTL, revision A's layout passes the
+sign-off command at its release bars (run record "Register port reset
+edge and scan_en timing"). Revision B's layout of the current RTL misses
+hold at FF by up to 6.34 ps on 14 scan-input endpoints and the slew limit
+on one pin, so it is not signed off. Our own clock figures and placement
+density targets are not met either. Every miss stands in the pending list of the sign-off
 configuration, and every open item is listed in the README.
 
 .. list-table:: Revision A
@@ -404,18 +403,19 @@ configuration, and every open item is listed in the README.
      - figure
      - cause
    * - core_clk insertion, SS
-     - 230.2 to 388.9 ps at the registers, mean 294.7 ps, against 280 ps at
+     - 230.7 to 388.6 ps at the registers, mean 294.6 ps, against 280 ps at
        the latest (236.1 to 343.3 ps on Release 1.0's layout)
      - The routed tree is slower than its estimate at the tree stage, most
        on the branch to the east edge's PHY response registers. Three
        attempts are in the run record "Clock tree closure". Sign-off's
        clock slew passes.
    * - port skew, SS
-     - 28 of 1,146 core_clk port registers up to 67.3 ps from the mean
-       arrival, against 58.8 ps (the PHY response registers)
-     - The same branch: two trunk buffers with 79 and 65 ps of wire delay,
-       SLVT already. The PHY response outputs still meet their budget at
-       the die edge (+13.5 ps at SS), which is timed with the real arrival.
+     - 58.3 ps from the mean arrival against 58.8 ps, on the early side
+       (``u_ingress.g_chain[38].following[1]``, behind a chain gate hung on
+       a branch net)
+     - The eco stage moves the clock buffers of late port registers up the
+       tree; it has no move for early ones. The PHY response registers,
+       67.3 ps late before those moves, are within the limit.
    * - placement density
      - 73.7% in one 20 um bin, against 70% (72.9% above the payload banks
        on Release 1.0's layout)
@@ -460,20 +460,28 @@ configuration, and every open item is listed in the README.
      - figure
      - cause
    * - layout
-     - final layout with 0 router and 0 DRC violations, identical to
-       revision A's in outline, rows, pins, macros, taps and supply shapes
-     - Built from revision A's grid database (run record "Third closure
-       run"). Placement density peaks at 73.6%, and the latest register
-       of core_clk at 339.8 ps at SS, for the same causes as in revision A.
+     - final layout of the current RTL with 0 router and 0 DRC violations,
+       identical to revision A's in outline, rows, pins, macros, taps and
+       supply shapes
+     - Built from revision A's grid database (run record "Register port
+       reset edge and scan_en timing"). Placement density peaks at 74.8%,
+       and the latest register of core_clk at 429.0 ps at SS, for the same
+       causes as in revision A.
+   * - hold and slew
+     - hold at FF -6.34 ps on 14 scan-input endpoints of user 10's low
+       words; one pin at 337.2 ps of slew at SS against 320 ps
+     - The eco stage's port skew moves put nine clock buffers on one trunk
+       net, and its hold repair read the changed nets without wires. The
+       mend is delay cells and a stronger driver through a routed ECO,
+       not yet made. Until then revision B is not signed off.
    * - utilization
-     - 51.0% placed, 54.4% final, against 56%
+     - 54.6% final, against 56%
      - Measured by the floorplan check on revision B's placed and final
        databases.
    * - RTL equivalence
      - 6 of 55,600 compare points not proved (RU allocator registers)
-     - The rtl check passes at the plain bars; at the release bars it
-       failed beside other runs and has not yet been run alone on the
-       final layout (on the global-route database it passed).
+     - The rtl check passes at the plain bars on the current RTL's layout;
+       revision B has not been run at the release bars on it.
    * - CONTROL register
      - address 0x008, bit 0 ``MRU_ENABLE``, reset 0
      - The units are off after every core reset, and every plan is then

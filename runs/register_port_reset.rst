@@ -214,9 +214,228 @@ back to synthesis. The stamp now holds revision A's RTL and
 global route were run again from synthesis at that commit, with the same
 figures (setup -72.48 ps, TNS -1,992 ps, hold +5.03 ps).
 
+Port skew: the eco stage moves late clock buffers up the tree
+--------------------------------------------------------------
+
+Runs of 2026-12-27, 8 threads. Sign-off's port skew check holds each
+register on a port path within 5% of the period (58.8 ps) of the clock's
+mean arrival at every corner. On revision A's layout above, 28 of 1,146
+core_clk port registers failed it, the PHY response registers on the east
+edge. Their free-register group buffers hang on leaves below
+``clkbuf_5_21__f``, which stands 45 um from its parent; the wire to it and
+its ten leaf buffers took about 65 ps at SS, and the registers came 59 to
+67 ps after the mean (sign-off's figures). Every buffer on that branch was
+SLVT already, so no Vt swap could mend it.
+
+The eco stage now mends it before its timing repair (cc0c376, 9c015d6). It
+takes the registers that have a path from a functional input (scan and
+reset ports left out) to a D pin, or to a functional output, and their
+midway clock latency from the SDC's own ``clock_arrival`` procedures, as
+the port budgets use. Each group or leaf buffer that drives such a
+register more than 60% of the limit after the mean at any corner has its
+input taken from an ancestor buffer's input net: the first level (two at
+most) at which its registers come within 75% of the limit at every
+corner, judged on the extracted wires before any move. Both nets of each
+moved input are routed again with the stage's other changes.
+
+The first version (cc0c376) moved every such buffer one level. Revision B's
+routed database needed more (below), and a version that judged a second
+and third round after the first went wrong: a net whose pins change loses
+its extracted wire, the tree below it then reads tens of ps early, and the
+third round put ``phy_rsp_data[53]`` 115.9 ps before the mean (estimate).
+9c015d6 chooses the level once, on the extracted wires.
+
+What the stage printed (``build/logs/eco.out``, ``build/revb/logs/eco.out``;
+"after" reads the changed nets without wires, so it is early by their
+wire delay)::
+
+    revision A (detail_route.odb of ebf82b2's layout)
+    ECO port skew before core_clk SS: 1121 port registers, widest 66.5 ps from the mean at u_assembler.phy_rsp_data[42]$_DFF_P_/CLK
+    ECO port skew before core_clk FF: 1121 port registers, widest 61.5 ps ...
+    8 group buffers up 1 level (clock_group_buffer_76, 97 to 100, 102 to 104)
+    ECO port skew after  core_clk SS: 1121 port registers, widest -43.9 ps from the mean at u_ingress.buf_wr_data[95]$_DFF_P_/CLK
+    91 cells added, 204 nets to reroute, estimate setup +12.31 ps, hold +2.01 ps
+
+    revision B (its detail_route.odb of the current RTL)
+    ECO port skew before core_clk SS: 1121 port registers, widest 97.3 ps from the mean at u_assembler.phy_rsp_data[17]$_DFF_P_/CLK
+    14 group buffers up 2 levels (clock_group_buffer_77 to 79, 83 to 88, 101 to 103, 105, 106)
+    ECO port skew after  core_clk SS: 1121 port registers, widest -45.0 ps from the mean at u_ingress.g_slot[20].group[5]$_DFF_P_/CLK
+    168 cells added, 361 nets to reroute, estimate setup +5.98 ps, hold +2.08 ps
+
+Revision A's eco stage ran with cc0c376's script, and its route from the
+guides followed. 9c015d6's script, run on the same routed database in a
+scratch folder, wrote an edited database byte-identical to it (``cmp``),
+so revision A's layout is also 9c015d6's. Its stamps were recomputed at
+9c015d6 and the dates of the stage outputs after it set once they were
+written, so that ``make`` does not route it again.
+
+Revision A after the port skew ECO
+----------------------------------
+
+``make gds`` from revision A's routed database (8 threads): the eco stage
+(above, 10 min), the route from the guides 1 h 7 min 58 s (peak 36.1 GB;
+markers 34,237 at pass 0, then 6,476, 5,189, 212, 10, 1, 1, 0; 831,870 um),
+sign-off's extraction, the trim (hold: 3 swaps to slower twins, no
+endpoint under 0 after them; slew: 3 pins at 345.5 ps, one scan flop L to
+SL) and the final database: flow's own timing +14.08 ps setup, +1.07 ps
+hold.
+
+``signoff run signoff/fulmar_mudl.toml --record -j 7 --out
+build/signoff/full``, beside the tail of revision B's stages::
+
+    PASS  slack        36 of 36 items passed, 549 s
+    FAIL  clocks       16 of 17 items passed, 1239 s
+            fail pending/port_skew/func/*/core_clk: nothing fails under the pending row
+            fulmar_mudl:clocks:port_skew/func/*/core_clk: remove the row
+    FAIL  routing      5 of 6 items passed, 1359 s
+            fail pending/rules/Corner_Spacing/M4: nothing fails under the pending row
+            fulmar_mudl:routing:rules/Corner_Spacing/M4: remove the row
+    PASS  drc          3 of 3 items passed, 1450 s
+    PASS  mutants      2 of 2 items passed, 1469 s
+    PASS  rtl          7 of 7 items passed, 1565 s
+            note: not a full proof: 7 of 55592 compare points rest on 20000 random cycles
+    figures: ... cell_area_um2=12082 wire_length_um=8.3187e+05 power_mw=179.85 period_ns=1.176
+             setup_slack_ns=0.014079 hold_slack_ns=0.001074 ...
+    SIGNOFF FAIL fulmar_mudl (not signed off): 26 passed; failed: routing, clocks
+
+Every check passed; the two failures are the pending rows of the port skew
+and the spacing marker, under which nothing fails any more, and both rows
+were removed. The route from the guides left no Corner_Spacing marker in
+sign-off's deck this time; the mend of that marker is the new route, not a
+change aimed at it. runs/signoff.csv holds the run's figures.
+
+Our checks on the same layout: density 73.7% (FAIL, pending as before),
+utilization 54.5%, SLVT 8.7% of 74,799 cells, FOUR-STATE PASS at 1455.2
+ns, SCAN SHIFT PASS (17 chains), clock figures 230.7 to 388.6 ps at SS,
+mean 294.6 ps (FAIL, pending as before), and the scan_en check (setup
++5,067.9 ps core_clk, +5,519.6 ps reg_clk; hold +153.0 ps, +32.4 ps: PASS).
+
+Revision A at the release bars
+------------------------------
+
+``signoff run signoff/fulmar_mudl.toml --release -j 8 --out
+build/signoff/release`` at 86173c7 (the pending rows removed), 20:07 to
+20:31, alone on the machine::
+
+    PASS  slack        36 of 36 items passed, 390 s
+    PASS  clocks       16 of 16 items passed, 1026 s
+    PASS  drc          3 of 3 items passed, 1224 s
+    PASS  mutants      2 of 2 items passed, 1224 s
+            note: survivor 9 (all): rtl/fm_clock_gate.sv:9: ... scan_en inverted at pin SE of u_user_queues.u_broadcast_gate.u_icg
+    PASS  rtl          7 of 7 items passed, 1356 s
+            note: not a full proof: 7 of 55592 compare points rest on 20000 random cycles
+    PASS  routing      5 of 5 items passed, 1422 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS fulmar_mudl: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+**Revision A of the current RTL is signed off at the release bars.** The
+port skew check's widest register is now on the early side,
+``u_ingress.g_chain[38].following[1]``, 58.3 ps before the mean at SS
+against 58.8 ps; the ECO did not touch its branch (a chain gate hung
+straight on a branch net), so that margin of 0.5 ps was there before.
+
+Revision B's layout of the current RTL
+--------------------------------------
+
+Detailed route from its global-route database, 8 threads: 49 min 31 s,
+peak 36.2 GB, markers 32,407, 5,950, 5,124, 137, 0. Its eco stage was run
+with the commands of make's rule but outside make, beside revision A's
+route (each eco session is about 4 GB, the router 36 GB), its stamp
+computed first, and its route from the guides started when revision A's
+ended: 1 h 6 min 45 s, peak 36.7 GB, markers 33,397, 6,346, 5,154, 190,
+12, 2, 1, 1, 0 (835,035 um). ``make revb-final`` then ran the extraction,
+trim and final stages.
+
+The stage's own timing on the final database read setup -3.40 ps and hold
+-21.19 ps, and the trim had reported hold misses of up to -31 ps at the
+completion outputs (``cpl_data``) and swapped 132 cells to slower twins,
+47 endpoints still missing after them. A probe on the final database gave
+the cause of the output figures: ``flow/load.tcl`` reads the SDC before
+the SPEF, so ``at_mean_arrival`` picks its reference register on timing
+without wires. In revision B that register,
+``u_assembler.g_user[0].u_user.low_words[10]``, hangs below
+``clkbuf_4_11_0``, whose routed stage takes 88 ps at FF, and with the
+wires it is clocked 70 ps after the mean; every output's hold then reads
+about 70 ps worse than sign-off's, which reads the SDC after the wires.
+Sign-off found no output hold miss. The same holds for the eco stage's
+and the trim's port paths in both revisions: it is a fault of the flow,
+not mended, and listed in the README.
+
+``signoff run signoff/fulmar_mudl_revb.toml -D build=build --record -j 7
+--out build/signoff/revb``, beside revision A's run::
+
+    FAIL  electrical   11 of 13 items passed, 647 s
+            fail slew/func/SS: 1 pins over; worst place14257/A 0.3372 ns (at most 0.32)
+            fail slew/shift/SS: 1 pins over; worst place14257/A 0.3372 ns (at most 0.32)
+    FAIL  slack        34 of 36 items passed, 652 s
+            fail hold/func/FF: -0.006342 ns (at least 0), u_assembler.g_user[9].u_user.high_words[84]$_DFF_P_/QN
+                 to u_assembler.g_user[10].u_user.low_words[212]$_DFF_P_/SI; 14 of 39192 endpoints miss, by 0.05848 ns in all
+            fail hold/shift/FF: (the same)
+    PASS  clocks       16 of 16 items passed, 1293 s
+    PASS  drc          3 of 3 items passed, 1422 s
+    PASS  mutants      2 of 2 items passed, 1461 s
+    PASS  routing      5 of 5 items passed, 1534 s
+    PASS  rtl          7 of 7 items passed, 1568 s
+            note: not a full proof: 6 of 55600 compare points rest on 20000 random cycles
+    figures: synth_cells=55370 cell_area_um2=12126 wire_length_um=8.3504e+05 power_mw=179.79
+             setup_slack_ns=0.008229 hold_slack_ns=-0.006342 ...
+    SIGNOFF FAIL fulmar_mudl-revb (not signed off): 27 passed; failed: slack, electrical
+
+Port skew passes in revision B too. Setup is +8.23 ps at SS. Two checks
+fail:
+
+- Hold at FF, 14 scan-input endpoints of user 10's low words, worst
+  -6.34 ps, 58.5 ps in all. Launch and capture both hang below
+  ``clkbuf_4_11_0``; the capture side runs through ``clkbuf_5_23__f``
+  (65 ps at FF with 12 loads) and the launch side through
+  ``clkbuf_5_22__f`` (35 ps). The eco stage moved nine group buffers onto
+  ``clkbuf_4_11_0``'s output net (11 loads now), and it judged its hold
+  repair with that net and the others it changed read without wires, so
+  those subtrees read tens of ps early and the repair saw no miss here
+  (its estimate after repair: hold +2.08 ps). The trim's slower twins took
+  the worst from -14.68 to -6.34 ps; a scan hop from QN to SI has no cell
+  between, so only the launching flop could change, and it is RVT already.
+- Slew at SS on ``place14257/A``, 337.2 ps against 320: the net
+  ``net22509`` from ``wire22526``, a BUFx2 that is SLVT already, to five
+  buffers. The trim had no faster twin for it.
+
+Both need new cells and wires: delay cells at the 14 endpoints and a
+stronger driver, through a routed ECO on the final database, or an eco
+stage that estimates the changed nets' wires before it repairs hold.
+
+Our checks on revision B's final layout: density 74.8% (FAIL, pending),
+utilization 54.6%, SLVT 11.4% of 75,358 cells, the frozen comparison with
+revision A's final layout 0 differences, SCAN SHIFT PASS (17 chains),
+clock figures 234.2 to 429.0 ps at SS, mean 305.3 ps (FAIL, pending), and
+the scan_en check (setup +4,739.2 ps core_clk, +5,336.7 ps reg_clk; hold
++260.0 ps, +35.5 ps: PASS).
+
+A routed ECO was tried as a stage between the trim and the final stage,
+not committed: on sign-off's extraction it found the same 14 register pins
+(-6.34 ps worst) and the one slew pin, put an HB1 or HB2 delay cell in
+front of each pin, ran ``repair_design`` for the slew, legalized the 21
+new and resized cells alone and routed the 41 changed nets incrementally,
+the other wires kept. The router stopped 6 minutes into its first pass
+with ``[ERROR DRT-1231] Pin u_ru_allocator.result_chain\[1\]\[165\]$_DFF_P_/SE
+does not have access point``, a flop that the stage did not change, as the
+second closure run's incremental routes did (runs/closure_run_2.rst). On
+revision A the same stage found nothing to mend and copied the trimmed
+database, and the final database written from the copy was byte-identical
+to the signed-off one. The stage was taken out again, and revision A's
+and B's final stages were run once more from their trimmed databases.
+
+Both misses were added to signoff/pending with these figures; the run was
+not repeated with them. Revision B is therefore not signed off on the
+current RTL. What is left to try: destroying the wires of the nets at the
+pins that the router reports and routing again (a retry per report), or
+the eco stage's route from the guides after the delay cells (about 70
+minutes and 36 GB), and in the eco stage an estimate of the changed nets'
+wires before its hold repair.
+
 Not run
 -------
 
-- Revision B's detailed route, eco stage, trim, final layout and sign-off.
-- A release-bars run of either revision on the current RTL.
-- The ECOs for the port skew and the Corner_Spacing marker.
+- A routed ECO for revision B's hold and slew misses, and revision B's
+  sign-off after it, at either bar.
+- Revision B at the release bars.
+- Hand-off views of either new layout.

@@ -531,3 +531,35 @@ with the built tree after it.
      - 0 (20 extra iterations, 10 min)
      - not routed
      - 55,370 synthesized cells; -12.8 ps on a fresh global route
+   * - revision A, eco stage with the port skew moves and route from the guides, 9c015d6 (register_port_reset)
+     - final database
+     - +14.08 (flow's extraction)
+     - 0
+     - +1.07 (flow's extraction)
+     - 0
+     - 0 router markers; 831,870 um; route 1 h 8 min, 36.1 GB
+     - 8 group buffers one level up; port skew 66.5 ps before, 38.2 ps after at FF (flow's extraction)
+   * - revision A, sign-off --record, 9c015d6 (register_port_reset)
+     - sign-off: SIGNOFF FAIL, 26 passed
+     - +14.08 (SS, sign-off)
+     - 0
+     - +1.07 (FF)
+     - 0
+     - 0 markers, drc and lvs pass
+     - every check passed; the two failures were the pending rows of the port skew and the spacing marker, now removed; 179.85 mW; density 73.7%
+   * - revision B, detailed route, eco stage (14 group buffers two levels up) and route from the guides, 9c015d6 (register_port_reset)
+     - final database
+     - +5.98 (eco estimate)
+     - 0
+     - +2.08 (eco estimate)
+     - 0
+     - 0 router markers; 835,035 um; routes 50 min and 1 h 7 min, 36.7 GB
+     - port skew 97.3 ps before the moves (flow's reading at SS); the flow's final timing (-3.40 / -21.19 ps) rests on a reference register chosen without wires
+   * - revision B, sign-off --record, 9c015d6 (register_port_reset)
+     - sign-off: SIGNOFF FAIL, 27 passed
+     - +8.23 (SS, sign-off)
+     - 0
+     - -6.34 (FF, 14 scan-input endpoints)
+     - 0
+     - 0 markers, drc and lvs pass
+     - slew 337.2 ps on one pin against 320; port skew passes; 179.79 mW

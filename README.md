@@ -21,24 +21,28 @@ is still the closure run's.*
 
 ## Status
 
-Neither revision is signed off at the current commit. The RTL of a8c029c
-no longer performs a register write that a reg_clk reset withdrew, and the
-constraints of ebf82b2 time `scan_en` to its reg_clk loads, so both
-revisions need new layouts (runs/register_port_reset.rst).
+Revision A of the current RTL is signed off: `signoff run
+signoff/fulmar_mudl.toml --release` gave `SIGNOFF PASS fulmar_mudl: 29
+passed` on its final layout at 86173c7, whose flow is 9c015d6's
+(runs/register_port_reset.rst, "Revision A at the release bars"). The
+plain run before it passed every check; its only failures were the two
+pending rows of the port skew and the spacing marker, under which nothing
+failed any more, and both rows are gone. Revision B of the current RTL is
+not signed off: its first layout of this RTL gave `SIGNOFF FAIL
+fulmar_mudl-revb: 27 passed; failed: slack, electrical` (hold -6.34 ps
+at FF on 14 scan-input endpoints, one pin at 337.2 ps of slew), both now
+in `signoff/pending`, and no release-bars run was made for it.
 
-Revision A was laid out again from an empty build folder at ebf82b2, with
-the trim stage of 52f4a28. Its sign-off run gave `SIGNOFF FAIL
-fulmar_mudl: 26 passed; failed: routing, clocks`. Timing, electrical,
-drop, DRC, LVS, equivalence and rtl pass. The port registers of
-`phy_rsp_data` on the east edge are clocked up to 67.3 ps after the mean
-at SS, against 58.8 ps, and one Corner_Spacing marker on M4 remains. Both
-stand in `signoff/pending` with their figures and need an ECO on the final
-database that changes wires. No release-bars run was made on this layout.
-
-Revision B of the current RTL was synthesized and placed through global
-route (setup -72.5 ps there after repair, -12.8 ps on a fresh global
-route). Its routes, eco stage and sign-off are open, so its figures below
-are still Release 1.0's, on the RTL before a8c029c.
+The RTL of a8c029c no longer performs a register write that a reg_clk
+reset withdrew, and the constraints of ebf82b2 time `scan_en` to its
+reg_clk loads, so both revisions were laid out again. The eco stage now
+also moves the clock buffers of port registers that come late up the
+tree (cc0c376, 9c015d6): it took revision A's PHY response registers from
+67.3 ps after the mean arrival at SS (58.8 ps allowed) to within the
+limit, and revision B's from 97.3 ps (flow's reading). In revision B the
+moves hung nine buffers on one trunk net, and the stage's hold repair read
+the changed nets without wires, which left the 14 hold misses; a routed
+ECO for them stopped on a router error and was not committed.
 
 Release 1.0 (d1a7f50, section "Release 1.0") signed off both revisions on
 the RTL before a8c029c at the plain bars, and revision A also at the
@@ -47,10 +51,10 @@ themselves: beside two more sign-off runs, the rtl check went on to a
 second reading of the RTL after about 35 minutes and failed.
 
 Our own targets are not all met, and each miss stands in `signoff/pending`
-with its figure and cause: the clock figures (latest register at 388.9 ps
-in revision A's new layout, against 280 ps) and placement density (73.7%
+with its figure and cause: the clock figures (latest register at 388.6 ps
+in revision A's layout, against 280 ps) and placement density (73.7%
 against 70%), each after three recorded attempts. Our other checks pass
-on revision A's new layout, among them the new `scan_en` timing check.
+on revision A's layout, among them the `scan_en` timing check.
 
 Revision B is specified, reviewed (doc/design_review.rst, B1 to B11),
 patched in `eco/` and built from revision A's grid database. Its Release
@@ -59,37 +63,37 @@ supply shapes and vias (0 differences).
 
 ## Targets and results
 
-Revision A's figures come from the sign-off run (`--record`) on its
-trimmed final layout of the current RTL, 52f4a28, and our checks on it
-(runs/register_port_reset.rst). Revision B's figures are still those of
-`make signoff` at d1a7f50 (Release 1.0, runs/release_1.0.rst) on the third
-closure run's final layout, whose RTL predates a8c029c. Figures that rest
-on an SRAM arc use the kit's typical-only macro views and are estimates.
+Revision A's figures come from the sign-off runs on its final layout of
+the current RTL (flow of 9c015d6; `--record` and then `--release` at
+86173c7) and our checks on it. Revision B's come from its sign-off run
+(`--record`) on its first layout of the current RTL, same flow, and our
+checks on it (runs/register_port_reset.rst). Figures that rest on an SRAM
+arc use the kit's typical-only macro views and are estimates.
 
-| target | limit | revision A (current RTL) | revision B (Release 1.0 layout) |
+| target | limit | revision A (signed off) | revision B (not signed off) |
 |---|---|---|---|
-| setup, func, 5% OCV | slack >= 0 | +13.5 ps SS, +110.4 TT, +160.7 FF | +8.30 ps SS, +135.7 TT, +190.1 FF |
-| hold, every mode and corner | slack >= 0 | +1.12 ps FF, +7.63 TT, +14.71 SS (trimmed; -0.74 ps at FF before the trim) | +1.11 ps FF, +8.41 TT, +17.64 SS (trimmed) |
-| static IR drop | <= 3% per rail | 2.63% (18.4 mV) at 179.8 mW | 2.63% (18.4 mV) at 179.5 mW |
-| data slew and load | Liberty's 320 ps and limits | no pin over (worst 305.3 ps at SS, after the slew trim; 3 pins at 344.7 ps before it) | no pin over |
-| clock-pin slew | <= 60 ps at TT | 36.8 ps (54.4 at SS) | 35.6 ps (51.7 at SS) |
-| port skew at port registers | within 5% of the period of the mean arrival | 67.3 ps at SS against 58.8 ps, 28 of 1,146 core_clk port registers (open) | passes |
-| core_clk insertion at SS | latest register <= 280 ps | 230.2 to 388.9 ps, mean 294.7 ps (open) | 238.2 to 339.8 ps, mean 293.0 ps (open) |
+| setup, func, 5% OCV | slack >= 0 | +14.08 ps SS, +136.1 TT, +187.0 FF | +8.23 ps SS, +120.1 TT, +163.9 FF |
+| hold, every mode and corner | slack >= 0 | +1.07 ps FF, +8.67 TT, +16.46 SS (trimmed) | -6.34 ps FF on 14 scan-input endpoints (open), +8.72 TT, +17.83 SS |
+| static IR drop | <= 3% per rail | 2.63% (18.4 mV) at 179.8 mW | 2.63% (18.4 mV) at 179.8 mW |
+| data slew and load | Liberty's 320 ps and limits | no pin over (worst 306.3 ps at SS) | one pin at 337.2 ps at SS (open) |
+| clock-pin slew | <= 60 ps at TT | 35.9 ps | 36.0 ps |
+| port skew at port registers | within 5% of the period of the mean arrival | 58.3 ps at SS against 58.8 ps (an ingress chain register, early side); the PHY response registers 67.3 ps before the eco stage's moves | 49.6 ps at SS; 97.3 ps before the moves (flow's reading) |
+| core_clk insertion at SS | latest register <= 280 ps | 230.7 to 388.6 ps, mean 294.6 ps (open) | 234.2 to 429.0 ps, mean 305.3 ps (open) |
 | port budgets, drivers, loads, derates | as the specification | sdc, constrained, exceptions pass | sdc, constrained, exceptions pass |
-| `scan_en` in the shift budget | slack >= 0 to the loads of both clocks | setup +5,074.6 ps (core_clk), +5,518.3 ps (reg_clk); hold +124.9 ps, +33.0 ps (`make scan-enable-timing`) | not measured (the constraint is newer than the layout) |
+| `scan_en` in the shift budget | slack >= 0 to the loads of both clocks | setup +5,067.9 ps (core_clk), +5,519.6 ps (reg_clk); hold +153.0 ps, +32.4 ps (`make scan-enable-timing`) | setup +4,739.2 ps (core_clk), +5,336.7 ps (reg_clk); hold +260.0 ps, +35.5 ps (`make revb-scan-enable-timing`) |
 | assembler throughput | >= 1 word per cycle | 1.0 | 1.0 |
 | plan latency x evaluators | <= 160 | 47 x 2 = 94 | 47 x 2 = 94 |
-| planned size | corrected to the design (doc/spec.rst, Sizes) | 54,744 synthesized, 74,773 placed with taps | 55,245 synthesized, 67,362 placed |
-| utilization | <= 56% | 54.5% final | 54.4% final |
-| placement density | <= 70% in every 20 um bin | 73.7% in one bin (open, three attempts) | 73.6% in one bin (open) |
-| SLVT share | <= 32% of cells | 8.7% (`make vt-share`) | 8.9% (`make revb-vt-share`) |
-| routing | no overflow, no violation | 0 overflow at global route; 0 router markers; 1 Corner_Spacing marker on M4 in sign-off's deck (open); lvs and drc pass | 0 overflow; 0 router, 0 DRC markers; lvs passes |
-| logic equivalence | final netlist equals synthesis and RTL | equiv passes; rtl passes with 7 of 55,592 points on random cycles, at the plain bars | equiv passes; rtl passes with 6 of 55,600 points on random cycles at the plain bars |
+| planned size | corrected to the design (doc/spec.rst, Sizes) | 54,744 synthesized, 74,799 placed with taps | 55,370 synthesized, 75,358 placed |
+| utilization | <= 56% | 54.5% final | 54.6% final |
+| placement density | <= 70% in every 20 um bin | 73.7% in one bin (open, three attempts) | 74.8% in one bin (open) |
+| SLVT share | <= 32% of cells | 8.7% (`make vt-share`) | 11.4% (`make revb-vt-share`) |
+| routing | no overflow, no violation | 0 overflow at global route; 0 router markers; 0 DRC markers; lvs passes | 0 overflow; 0 router, 0 DRC markers; lvs passes |
+| logic equivalence | final netlist equals synthesis and RTL | equiv passes; rtl passes with 7 of 55,592 points on random cycles, at the plain and the release bars | equiv passes; rtl passes with 6 of 55,600 points on random cycles at the plain bars |
 | coverage | 90% of lines and branches | 100% of lines, 99.7% of branches | 100%, 99.7% |
-| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 (`--only mutants` at 29cd796; 19 of 20 in the sign-off run before it) | 29 of 30 |
+| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 |
 | scan shift, four-state | every chain flushes, no unknown control output | 17 chains pass; pass at 1455.2 ns | 17 chains pass |
-| frozen design | revision A's outline, pins, macros, grid | - | 0 differences against revision A's Release 1.0 final layout |
-| hand-off views | each view timed against the block | not rebuilt on this layout | within 12 ps at SS, TT and FF (`make views` at d1a7f50) |
+| frozen design | revision A's outline, pins, macros, grid | - | 0 differences against revision A's final layout (rows, pins, macros, taps, supply shapes, vias); sign-off's frozen check passes |
+| hand-off views | each view timed against the block | not rebuilt on this layout | not rebuilt on this layout |
 
 ## Closed and open
 
@@ -99,40 +103,55 @@ port's reset edge mended, revision B's patches, constraints by mode with
 `scan_en` timed to the loads of both clocks, the flow from synthesis to GDS
 for both revisions with the eco stage, the eco route from the guides and
 the trim on the routed database (hold by slower and slew by faster Vt
-twins), the supply grid sized from the workload's current, and, on
-revision A's new layout, timing in both modes at every corner, the
-electrical class, drop, DRC and LVS.
+twins), the eco stage's port skew moves, the supply grid sized from the
+workload's current, and revision A's layout of the current RTL, signed
+off at the plain and the release bars; on revision B's layout, timing
+except the hold misses below, port skew, drop, DRC, LVS, equivalence and
+the frozen comparison.
 
 Open (the first four stand in `signoff/pending`; the others are not rows
 that the sign-off command reads):
 
-- Port skew in revision A's new layout: the PHY response registers on the
-  east edge are clocked up to 67.3 ps after the mean arrival at SS
-  (58.8 ps allowed; 28 of 1,146 port registers). Their branch runs
-  through two trunk buffers with 79 and 65 ps of wire delay, all SLVT
-  already. The mend changes that branch on the final database, and was
-  not begun.
-- One Corner_Spacing marker on M4 (net16199 and net20125 at 230.118,
-  102.324 um) in revision A's new layout, which the router did not mark.
-  The mend routes one of the nets again by an ECO.
-- Clock figures: the latest register at 388.9 ps in revision A's new
-  layout (343.3 ps on Release 1.0's layout, 339.8 ps in B's) against
-  280 ps, after three recorded attempts (runs/clock_tree_2.rst).
+- Revision B's hold at FF: 14 scan-input endpoints of user 10's low words
+  at up to -6.34 ps (58.5 ps in all). The eco stage's port skew moves hung
+  nine group buffers on the output net of `clkbuf_4_11_0`, and its hold
+  repair then read the changed nets without wires, so it saw no miss
+  there. The trim cannot slow a QN-to-SI hop whose launching flop is RVT
+  already. The mend is delay cells through a routed ECO; one was tried
+  and its incremental route stopped on DRT-1231 at a flop it had not
+  changed, so it was not committed.
+- Revision B's slew: one pin at 337.2 ps at SS against 320 ps
+  (`place14257/A`, driven by an SLVT BUFx2 already), for the same routed
+  ECO.
+- Clock figures: the latest register at 388.6 ps in revision A's layout
+  (343.3 ps on Release 1.0's layout) against 280 ps, after three
+  recorded attempts (runs/clock_tree_2.rst).
   Sign-off's clock slew passes.
-- Placement density: 73.7% (A's new layout) and 73.6% (B) against 70%
-  after three attempts (runs/closure_run_2.rst, runs/closure_run_3.rst):
+- Placement density: 73.7% (A's layout) and 74.8% (B's layout of the
+  current RTL) against 70% after three attempts (runs/closure_run_2.rst, runs/closure_run_3.rst):
   a lower placer target reached 67.6% at global route but lost setup, a
   partial blockage moved the peak to the next bin, and fewer clock-gate
   clones gave their room to hold buffers.
-- Revision B of the current RTL: laid out through global route only. Its
-  detailed route, eco stage, trim, final layout and sign-off at the plain
-  and the release bars are still to run, each route needing about 36 GB,
-  one at a time.
-- The release bars on the current RTL: no release run was made. The rtl
-  check of the plain run passed on the first reading with the same 7
-  allocator points on random cycles. Release runs must have the machine
-  to themselves (runs/release_bars.rst), and a form of the allocator's
-  population counts that the proof settles was not begun.
+- Revision B at the release bars: not run, since its plain run fails.
+  Revision A's release run passed with the rtl check's 7 allocator points
+  on random cycles; a form of the allocator's population counts that the
+  proof settles was not begun. Release runs must have the machine to
+  themselves (runs/release_bars.rst).
+- The flow's own port timing after routing is not sign-off's:
+  `flow/load.tcl` reads the SDC before the wires, so the reference
+  register of the port budgets is chosen on timing without wires. On
+  revision B's final layout that register is clocked 70 ps after the mean
+  once the wires are read, so the eco stage, the trim and the final
+  stage read every output's hold about 70 ps worse than sign-off does
+  (the trim swapped cells on completion output paths for misses that
+  sign-off does not see). Not mended: the stages would have to read the
+  wires before the SDC, which changes every stage from the eco stage on
+  and so both layouts.
+- Revision A's port skew passes with 0.5 ps to spare (58.3 ps against
+  58.8 ps, at SS), on an ingress chain register on the early side whose
+  branch the eco stage's moves do not touch; moves for early registers
+  are not part of the stage.
+- Hand-off views of the new layouts were not made (`make views`).
 - Mutant 9 survives in both revisions (the scan enable of the
   queue-write clock gate inverted, which holds the gate open while no queue
   is written). The registers behind that gate feed only the queue macros'
@@ -225,8 +244,9 @@ Release 1.0 is commit d1a7f50: the RTL, revision B's patches, the flow of
 ca17d3b (the eco stage, the route from the guides and the hold trim), the
 constraints, both sign-off configurations and the pending list as they are
 there. Commits up to 2cde5a1 add records and documents only; a8c029c
-changes the RTL, ebf82b2 the constraints and 52f4a28 the trim stage, so
-the current commit is not Release 1.0.
+changes the RTL, ebf82b2 the constraints, 52f4a28 the trim stage and
+cc0c376 and 9c015d6 the eco stage, so the current commit is not Release
+1.0.
 
 `make signoff` ran in a clone of main at d1a7f50 with no local change. Its
 build folder held the third closure run's final layouts of both revisions,
