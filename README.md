@@ -105,7 +105,9 @@ for both revisions with the eco stage, the eco route from the guides and
 the trim on the routed database (hold by slower and slew by faster Vt
 twins), the eco stage's port skew moves, the supply grid sized from the
 workload's current, and revision A's layout of the current RTL, signed
-off at the plain and the release bars; on revision B's layout, timing
+off at the release bars (its plain run before that passed every check and
+failed only on the two pending rows that it made obsolete); on revision
+B's layout, timing
 except the hold misses below, port skew, drop, DRC, LVS, equivalence and
 the frozen comparison.
 
