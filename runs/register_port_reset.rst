@@ -332,7 +332,8 @@ build/signoff/release`` at 86173c7 (the pending rows removed), 20:07 to
 port skew check's widest register is now on the early side,
 ``u_ingress.g_chain[38].following[1]``, 58.3 ps before the mean at SS
 against 58.8 ps; the ECO did not touch its branch (a chain gate hung
-straight on a branch net), so that margin of 0.5 ps was there before.
+straight on a branch net). The run before the ECO reported only its widest
+register, a late one, so this register's offset then was not read.
 
 Revision B's layout of the current RTL
 --------------------------------------

@@ -64,8 +64,9 @@ supply shapes and vias (0 differences).
 ## Targets and results
 
 Revision A's figures come from the sign-off runs on its final layout of
-the current RTL (flow of 9c015d6; `--record` and then `--release` at
-86173c7) and our checks on it. Revision B's come from its sign-off run
+the current RTL (flow of 9c015d6; `--record` at 9c015d6, then
+`--release` at 86173c7, which only removed the two obsolete pending rows)
+and our checks on it. Revision B's come from its sign-off run
 (`--record`) on its first layout of the current RTL, same flow, and our
 checks on it (runs/register_port_reset.rst). Figures that rest on an SRAM
 arc use the kit's typical-only macro views and are estimates.
@@ -107,9 +108,8 @@ twins), the eco stage's port skew moves, the supply grid sized from the
 workload's current, and revision A's layout of the current RTL, signed
 off at the release bars (its plain run before that passed every check and
 failed only on the two pending rows that it made obsolete); on revision
-B's layout, timing
-except the hold misses below, port skew, drop, DRC, LVS, equivalence and
-the frozen comparison.
+B's layout, timing except the hold misses below, port skew, drop, DRC,
+LVS, equivalence and the frozen comparison.
 
 Open (the first four stand in `signoff/pending`; the others are not rows
 that the sign-off command reads):
@@ -130,7 +130,8 @@ that the sign-off command reads):
   recorded attempts (runs/clock_tree_2.rst).
   Sign-off's clock slew passes.
 - Placement density: 73.7% (A's layout) and 74.8% (B's layout of the
-  current RTL) against 70% after three attempts (runs/closure_run_2.rst, runs/closure_run_3.rst):
+  current RTL) against 70% after three attempts (runs/closure_run_2.rst,
+  runs/closure_run_3.rst):
   a lower placer target reached 67.6% at global route but lost setup, a
   partial blockage moved the peak to the next bin, and fewer clock-gate
   clones gave their room to hold buffers.
