@@ -87,8 +87,9 @@ $(eval $(call stage,cts,detail_place,detail_place.odb))
 $(eval $(call stage,global_route,cts,cts.odb))
 
 # Detailed routing and its antenna check, the timing ECO on the routed
-# database, then fill give the final database, which is written before it
-# is extracted and timed (runs/routing.rst).
+# database, the hold trim and the routed fixes after it, then fill give the
+# final database, which is written before it is extracted and timed
+# (runs/routing.rst).
 FINAL = $(BUILD)/final
 $(eval $(call stage,detail_route,global_route,global_route.odb))
 
@@ -133,8 +134,31 @@ $(BUILD)/eco_trim.odb: $(STAMPS)/hold_trim.sha | $(ECO_SPEF)/SS.spef
 	$(OPENROAD) -log $(LOGS)/hold_trim.log flow/hold_trim.tcl > $(LOGS)/hold_trim.out 2>&1
 	! grep -E "$(NO_MATCH)" $(LOGS)/hold_trim.log
 
-$(eval $(call stamp,final,$(CORE_WIDTH) $(CORE_HEIGHT) $(CORE_MARGIN),flow/final.tcl flow/load.tcl $(SDC) $(STAMPS)/hold_trim.sha))
-$(FINAL)/fulmar_mudl.odb: $(STAMPS)/final.sha | $(BUILD)/eco_trim.odb
+# Delay cells and stronger drivers for what the trim leaves, routed
+# incrementally; a try that the router stops on DRT-1231 is followed by
+# one with that pin's net routed again too (flow/eco_fix.tcl gives why).
+# $(1) the folder whose build/ holds the databases, $(2) the database
+# folder, $(3) the log folder
+define eco_fix
+rm -f $(3)/eco_fix_*.log $(3)/eco_fix_*.out $(2)/eco_fix_pins.txt $(2)/eco_fix_edit.odb $(2)/eco_fix.odb
+for try in 1 2 3 4 5 6 7 8; do \
+	  (cd $(1) && FIX_TRY=$$try $(OPENROAD) -log $(3)/eco_fix_$$try.log flow/eco_fix.tcl > $(3)/eco_fix_$$try.out 2>&1); \
+	  if [ -f $(2)/eco_fix.odb ] && ! grep -q "\[ERROR" $(3)/eco_fix_$$try.log; then break; fi; \
+	  rm -f $(2)/eco_fix.odb; \
+	  pins=$$(sed -n 's/.*\[ERROR DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $(3)/eco_fix_$$try.log); \
+	  if [ -z "$$pins" ]; then echo "eco_fix try $$try failed, see $(3)/eco_fix_$$try.log"; exit 1; fi; \
+	  echo "$$pins" >> $(2)/eco_fix_pins.txt; \
+	done
+test -f $(2)/eco_fix.odb
+! grep -E "$(NO_MATCH)" $(3)/eco_fix_1.log
+endef
+$(eval $(call stamp,eco_fix,$(CORE_WIDTH) $(CORE_HEIGHT) $(CORE_MARGIN),flow/eco_fix.tcl flow/load.tcl $(SDC) $(STAMPS)/hold_trim.sha))
+$(BUILD)/eco_fix.odb: $(STAMPS)/eco_fix.sha | $(BUILD)/eco_trim.odb
+	@mkdir -p $(LOGS) $(REPORTS)
+	$(call eco_fix,$(PROJECT_ROOT),$(BUILD),$(LOGS))
+
+$(eval $(call stamp,final,$(CORE_WIDTH) $(CORE_HEIGHT) $(CORE_MARGIN),flow/final.tcl flow/load.tcl $(SDC) $(STAMPS)/eco_fix.sha))
+$(FINAL)/fulmar_mudl.odb: $(STAMPS)/final.sha | $(BUILD)/eco_fix.odb
 	@mkdir -p $(LOGS) $(REPORTS) $(@D)
 	$(OPENROAD) -log $(LOGS)/final.log flow/final.tcl > $(LOGS)/final.out 2>&1
 	! grep -E "$(NO_MATCH)" $(LOGS)/final.log

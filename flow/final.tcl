@@ -1,7 +1,7 @@
-# Final database: fill on the database of the hold trim
+# Final database: fill on the database of the hold trim and its fixes
 set corners {SS FF}
 set ::clock_tree_built 1
-set previous_db build/eco_trim.odb
+set previous_db build/eco_fix.odb
 source flow/load.tcl
 set_routing_layers -signal M2-M7 -clock M4-M7
 file mkdir build/eco

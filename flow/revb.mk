@@ -118,8 +118,13 @@ $(REVB)/eco_trim.odb: $(STAMPS)/revb-hold_trim.sha | $(REVB_ECO_SPEF)/SS.spef $(
 	cd $(REVB_WORK) && $(OPENROAD) -log $(REVB_LOGS)/hold_trim.log flow/hold_trim.tcl > $(REVB_LOGS)/hold_trim.out 2>&1
 	! grep -E "$(NO_MATCH)" $(REVB_LOGS)/hold_trim.log
 
-$(eval $(call stamp,revb-final,$(CORE_WIDTH) $(CORE_HEIGHT) $(CORE_MARGIN),flow/final.tcl flow/load.tcl $(SDC) $(STAMPS)/revb-hold_trim.sha))
-$(REVB_FINAL)/fulmar_mudl.odb: $(STAMPS)/revb-final.sha | $(REVB)/eco_trim.odb $(REVB_WORK)/build
+$(eval $(call stamp,revb-eco_fix,$(CORE_WIDTH) $(CORE_HEIGHT) $(CORE_MARGIN),flow/eco_fix.tcl flow/load.tcl $(SDC) $(STAMPS)/revb-hold_trim.sha))
+$(REVB)/eco_fix.odb: $(STAMPS)/revb-eco_fix.sha | $(REVB)/eco_trim.odb $(REVB_WORK)/build
+	@mkdir -p $(REVB_LOGS) $(REVB_REPORTS)
+	$(call eco_fix,$(REVB_WORK),$(REVB),$(REVB_LOGS))
+
+$(eval $(call stamp,revb-final,$(CORE_WIDTH) $(CORE_HEIGHT) $(CORE_MARGIN),flow/final.tcl flow/load.tcl $(SDC) $(STAMPS)/revb-eco_fix.sha))
+$(REVB_FINAL)/fulmar_mudl.odb: $(STAMPS)/revb-final.sha | $(REVB)/eco_fix.odb $(REVB_WORK)/build
 	@mkdir -p $(REVB_LOGS) $(REVB_REPORTS) $(@D)
 	cd $(REVB_WORK) && $(OPENROAD) -log $(REVB_LOGS)/final.log flow/final.tcl > $(REVB_LOGS)/final.out 2>&1
 	! grep -E "$(NO_MATCH)" $(REVB_LOGS)/final.log
