@@ -137,6 +137,8 @@ $(BUILD)/eco_trim.odb: $(STAMPS)/hold_trim.sha | $(ECO_SPEF)/SS.spef
 # Delay cells and stronger drivers for what the trim leaves, routed
 # incrementally; a try that the router stops on DRT-1231 is followed by
 # one with that pin's net routed again too (flow/eco_fix.tcl gives why).
+# With nothing to mend the stage copies the trimmed database, which keeps
+# its date, so the copy is touched to stand after the stage's stamp.
 # $(1) the folder whose build/ holds the databases, $(2) the database
 # folder, $(3) the log folder
 define eco_fix
@@ -151,6 +153,7 @@ for try in 1 2 3 4 5 6 7 8; do \
 	done
 test -f $(2)/eco_fix.odb
 ! grep -E "$(NO_MATCH)" $(3)/eco_fix_1.log
+touch $(2)/eco_fix.odb
 endef
 $(eval $(call stamp,eco_fix,$(CORE_WIDTH) $(CORE_HEIGHT) $(CORE_MARGIN),flow/eco_fix.tcl flow/load.tcl $(SDC) $(STAMPS)/hold_trim.sha))
 $(BUILD)/eco_fix.odb: $(STAMPS)/eco_fix.sha | $(BUILD)/eco_trim.odb

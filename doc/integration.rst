@@ -387,13 +387,11 @@ Known limits
 Release 1.0 (commit d1a7f50, run record "Release 1.0 sign-off runs")
 passed the sign-off command's plain bars in both revisions, and its
 release bars in revision A, on the RTL before the register port's reset
-edge was mended. On the current RTL, revision A's layout passes the
-sign-off command at its release bars (run record "Register port reset
-edge and scan_en timing"). Revision B's layout of the current RTL misses
-hold at FF by up to 6.34 ps on 14 scan-input endpoints and the slew limit
-on one pin, so it is not signed off. Our own clock figures and placement
-density targets are not met either. Every miss stands in the pending list of the sign-off
-configuration, and every open item is listed in the README.
+edge was mended. On the current RTL, the layouts of both revisions
+pass the sign-off command at its release bars (run record "Register port
+reset edge and scan_en timing"). Our own clock figures and placement
+density targets are not met. Every miss stands in the pending list of the
+sign-off configuration, and every open item is listed in the README.
 
 .. list-table:: Revision A
    :header-rows: 1
@@ -465,23 +463,25 @@ configuration, and every open item is listed in the README.
        supply shapes
      - Built from revision A's grid database (run record "Register port
        reset edge and scan_en timing"). Placement density peaks at 74.8%,
-       and the latest register of core_clk at 429.0 ps at SS, for the same
+       and the latest register of core_clk at 429.5 ps at SS, for the same
        causes as in revision A.
    * - hold and slew
-     - hold at FF -6.34 ps on 14 scan-input endpoints of user 10's low
-       words; one pin at 337.2 ps of slew at SS against 320 ps
+     - hold at FF +0.89 ps; worst data slew 319.7 ps at FF against 320 ps,
+       on a clock gate's test enable
      - The eco stage's port skew moves put nine clock buffers on one trunk
-       net, and its hold repair read the changed nets without wires. The
-       mend is delay cells and a stronger driver through a routed ECO,
-       not yet made. Until then revision B is not signed off.
+       net, and its hold repair read the changed nets without wires, which
+       left 14 hold misses and one slew miss; the eco fix stage put delay
+       cells in front of those pins and a stronger driver on the slow net
+       (run record "Register port reset edge and scan_en timing", section
+       "Revision B's routed fixes"). Both margins are thin.
    * - utilization
      - 54.6% final, against 56%
      - Measured by the floorplan check on revision B's placed and final
        databases.
    * - RTL equivalence
      - 6 of 55,600 compare points not proved (RU allocator registers)
-     - The rtl check passes at the plain bars on the current RTL's layout;
-       revision B has not been run at the release bars on it.
+     - The rtl check passes at the plain and the release bars on the
+       current RTL's layout, resting those points on random cycles.
    * - CONTROL register
      - address 0x008, bit 0 ``MRU_ENABLE``, reset 0
      - The units are off after every core reset, and every plan is then

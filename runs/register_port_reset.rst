@@ -433,10 +433,123 @@ the eco stage's route from the guides after the delay cells (about 70
 minutes and 36 GB), and in the eco stage an estimate of the changed nets'
 wires before its hold repair.
 
-Not run
--------
+Revision B's routed fixes (eco_fix stage)
+-----------------------------------------
 
-- A routed ECO for revision B's hold and slew misses, and revision B's
-  sign-off after it, at either bar.
-- Revision B at the release bars.
-- Hand-off views of either new layout.
+Runs of 2026-12-27 and 28, 8 threads, flow of bffde0a. The stage
+``flow/eco_fix.tcl`` now runs between the trim and the final stage in
+both revisions. It times the trimmed database on sign-off's extraction of
+the routed one, puts a delay cell in front of each register pin that
+misses hold at any corner (HB1 above -12 ps, HB2 below) as long as the
+pin keeps 40 ps of setup at SS, gives the driver of each pin over its
+slew limit the next stronger size of its own flavor that brings the pin
+10 ps under the limit on those wires, legalizes the new and resized cells
+alone, destroys the wires of every net on them and routes incrementally.
+When the router stops on DRT-1231, the make recipe runs the script again
+from the first try's edited and globally routed database, with the wires
+of the nets on every reported pin destroyed as well.
+
+Revision B (``make revb-final``, 22:32 to 23:46)::
+
+    FIX: 14 register pins miss hold, 1 pins over their slew limit
+    FIX slew place14257/A: wire22526 as BUFx3_ASAP7_75t_SL gives 275.54 ps
+    FIX: 14 delay cells inserted
+    FIX hold u_assembler.g_user[10].u_user.low_words[212]$_DFF_P_/SI: 6.86 ps after, ...
+    FIX hold u_assembler.g_user[9].u_user.high_words[208]$_DFF_P_/D: 4.42 ps after, setup 471.04 ps ...
+    FIX: 15 cells added or resized
+    FIX: 30 nets to reroute
+
+The 14 pins are the 12 scan inputs of user 10's low words that sign-off
+had reported, one more scan input (user 14) at -0.75 ps and one D pin
+(user 9) at -0.48 ps on the stage's reading; the hold figures after the
+insertion read the new nets without wires. Legalization moved cells by
+0.7 um at most.
+
+- Try 1 (22:32 to 22:48): DRT-1231 at 30% of the router's first pass,
+  ``u_ru_allocator.result_chain\[1\]\[165\]$_DFF_P_/SE`` (net16492), a
+  flop that the stage did not change, the same pin as in the uncommitted
+  try before.
+- Try 2 (22:48 to 23:08): the same pass went on to 90% and stopped on
+  ``u_assembler.g_user\[2\].u_user.low_words\[129\]$_DFF_P_/SE``
+  (net16287).
+- Try 3 (23:08 to 23:44): with both nets' wires destroyed as well, the
+  route ended with 0 violations after six passes (152, 62, 62, 8, 8, 0),
+  31 min 44 s, peak 37.3 GB, 835,059 um of wire; check_antennas 0 net
+  and 0 pin violations.
+
+Each pass of the incremental route covers the whole block, so a try costs
+about what the router's first passes do on a full route; the three tries
+took 71 minutes in all, about as long as the route from the guides, and
+kept every other wire.
+
+Revision A: ``make gds`` after the change ran the stage, which found 0
+register pins short of hold and 0 pins over their slew limit and copied
+the trimmed database; the final stage and the GDS ran again. The final
+odb, DEF and netlist are byte-identical (cmp) to the ones signed off at
+86173c7, and the GDS differs from the one streamed before only in the
+dates of its library and structure records (a record-by-record
+comparison: 196 date records, no other difference).
+
+``signoff run signoff/fulmar_mudl_revb.toml -D build=build --record -j 7
+--out build/signoff/revb``, 23:47 to 00:12, beside revision A's final and
+GDS stages::
+
+    FAIL  electrical   13 of 14 items passed, 482 s
+            fail pending/slew/*/SS: nothing fails under the pending row ...: remove the row
+    FAIL  slack        36 of 37 items passed, 490 s
+            fail pending/hold/*/FF: nothing fails under the pending row ...: remove the row
+    PASS  drc          3 of 3 items passed, 1372 s
+    PASS  mutants      2 of 2 items passed, 1397 s
+    PASS  routing      5 of 5 items passed, 1421 s
+    PASS  rtl          7 of 7 items passed, 1492 s
+            note: not a full proof: 6 of 55600 compare points rest on 20000 random cycles
+    figures: ... setup_slack_ns=0.008305 hold_slack_ns=0.000889 ...
+    SIGNOFF FAIL fulmar_mudl-revb (not signed off): 27 passed; failed: slack, electrical; ...
+
+Every check passed; the only failures were the two pending rows of the
+hold and slew misses, under which nothing failed any more, and both rows
+were removed (bffde0a). Figures: setup +8.31 ps SS, +119.6 TT, +163.4 FF;
+hold +0.89 ps FF (``u_payload_buffer.rd_data[14]`` to user 9's
+``low_words[14]`` D), +8.72 TT, +17.83 SS; worst data slew 319.7 ps at FF
+against 320 (``u_assembler.g_user[1].u_user.u_gate_high.u_icg_clone_32/SE``,
+a clock gate's test enable), 301.7 ps at SS; port skew 49.9 ps at FF
+against 58.8 (44.7 ps at SS); clock slew 36.0 ps at TT; IR drop 2.63%;
+179.79 mW; 835,060 um of wire.
+
+Revision B at the release bars
+------------------------------
+
+``signoff run signoff/fulmar_mudl_revb.toml -D build=build --release -j 8
+--out build/signoff/revb_release`` at bffde0a (the pending rows removed),
+00:12 to 00:33, alone on the machine::
+
+    PASS  electrical   13 of 13 items passed, 376 s
+    PASS  slack        36 of 36 items passed, 380 s
+    PASS  routing      5 of 5 items passed, 1094 s
+    PASS  drc          3 of 3 items passed, 1122 s
+    PASS  mutants      2 of 2 items passed, 1138 s
+            note: survivor 9 (all): ... scan_en inverted at pin SE of u_user_queues.u_broadcast_gate.u_icg
+    PASS  rtl          7 of 7 items passed, 1233 s
+            note: not a full proof: 6 of 55600 compare points rest on 20000 random cycles
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS fulmar_mudl-revb: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+**Revision B of the current RTL is signed off at the release bars.** Its
+figures equal the plain run's.
+
+Our checks on revision B's final layout after the eco fix stage (``make
+revb-final-check`` and, with ``-k``, the other five): standard cells
+75,372 (14 delay cells more), utilization 54.6%, density 74.8% (FAIL,
+pending), scan and pin targets pass; the frozen comparison with revision A's
+final layout 0 differences in rows, pins, macros, taps, supply shapes and
+vias; SLVT 11.4% (8,584 of 75,372); SCAN SHIFT PASS (17 chains, 1,239
+cycles); clock figures 234.2 to 429.5 ps at SS, mean 305.5 ps (FAIL,
+pending, updated); the scan_en check PASS (setup +4,738.6 ps core_clk,
++5,336.7 ps reg_clk; hold +260.5 ps, +35.4 ps).
+
+The frozen check's rule names revision A's final database as an
+order-only input, so ``make`` ran revision A's eco fix stage once more
+there: the stage copies the trimmed database when it has nothing to
+mend, the copy kept the original's date, which is older than the stage's
+stamp. The copy was the same (cmp) and the final stage did not run. The
+recipe now touches the stage's database after it.

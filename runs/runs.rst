@@ -563,3 +563,27 @@ with the built tree after it.
      - 0
      - 0 markers, drc and lvs pass
      - slew 337.2 ps on one pin against 320; port skew passes; 179.79 mW
+   * - revision B, eco fix stage (14 delay cells, one driver a size up) and incremental route, bffde0a (register_port_reset)
+     - final database
+     - -3.99 (flow's extraction; port figures rest on a reference register chosen without wires)
+     - -16.22
+     - -21.66 (the same)
+     - 0
+     - 0 router markers after three tries (DRT-1231 twice); 835,059 um; third route 31 min 44 s, 37.3 GB
+     - 15 cells added or resized, 30 nets routed again, 2 more on the retries
+   * - revision B, sign-off --record, bffde0a (register_port_reset)
+     - sign-off: SIGNOFF FAIL, 27 passed
+     - +8.31 (SS, sign-off)
+     - 0
+     - +0.89 (FF)
+     - 0
+     - 0 markers, drc and lvs pass
+     - every check passed; the two failures were the pending rows of the hold and slew misses, now removed; worst slew 319.7 ps at FF; port skew 49.9 ps; 179.79 mW
+   * - revision B, sign-off --release, bffde0a (register_port_reset)
+     - sign-off: SIGNOFF PASS, 30 passed
+     - +8.31 (SS, sign-off)
+     - 0
+     - +0.89 (FF)
+     - 0
+     - 0 markers, drc and lvs pass
+     - record 20 of 20, rtl 7 of 7 (6 of 55,600 points on random cycles), mutants 2 of 2 (survivor 9); density 74.8%, clock figures 429.5 ps (pending)

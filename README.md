@@ -21,17 +21,19 @@ is still the closure run's.*
 
 ## Status
 
-Revision A of the current RTL is signed off: `signoff run
-signoff/fulmar_mudl.toml --release` gave `SIGNOFF PASS fulmar_mudl: 29
+Both revisions of the current RTL are signed off. Revision A: `signoff
+run signoff/fulmar_mudl.toml --release` gave `SIGNOFF PASS fulmar_mudl: 29
 passed` on its final layout at 86173c7, whose flow is 9c015d6's
-(runs/register_port_reset.rst, "Revision A at the release bars"). The
-plain run before it passed every check; its only failures were the two
-pending rows of the port skew and the spacing marker, under which nothing
-failed any more, and both rows are gone. Revision B of the current RTL is
-not signed off: its first layout of this RTL gave `SIGNOFF FAIL
-fulmar_mudl-revb: 27 passed; failed: slack, electrical` (hold -6.34 ps
-at FF on 14 scan-input endpoints, one pin at 337.2 ps of slew), both now
-in `signoff/pending`, and no release-bars run was made for it.
+(runs/register_port_reset.rst, "Revision A at the release bars"); the
+eco fix stage of bffde0a finds nothing to mend there, and the final
+odb, DEF and netlist it leads to are byte-identical to the signed-off
+ones (the GDS differs only in the dates of its records). Revision B:
+`signoff run signoff/fulmar_mudl_revb.toml -D build=build --release` gave
+`SIGNOFF PASS fulmar_mudl-revb: 30 passed` on its final layout at
+bffde0a, alone on the machine. Its plain run before that passed every
+check and failed only on the two pending rows of its earlier hold and
+slew misses, which the eco fix stage mended and which are gone
+(runs/register_port_reset.rst, "Revision B's routed fixes").
 
 The RTL of a8c029c no longer performs a register write that a reg_clk
 reset withdrew, and the constraints of ebf82b2 time `scan_en` to its
@@ -41,8 +43,11 @@ tree (cc0c376, 9c015d6): it took revision A's PHY response registers from
 67.3 ps after the mean arrival at SS (58.8 ps allowed) to within the
 limit, and revision B's from 97.3 ps (flow's reading). In revision B the
 moves hung nine buffers on one trunk net, and the stage's hold repair read
-the changed nets without wires, which left the 14 hold misses; a routed
-ECO for them stopped on a router error and was not committed.
+the changed nets without wires, which left 14 hold misses at FF (-6.34 ps)
+and one slew miss; the eco fix stage after the trim (bffde0a) put delay
+cells in front of those pins and a stronger driver on the slow net, and
+routed them incrementally, retrying where the router stopped on a pin
+without an access point.
 
 Release 1.0 (d1a7f50, section "Release 1.0") signed off both revisions on
 the RTL before a8c029c at the plain bars, and revision A also at the
@@ -66,30 +71,30 @@ supply shapes and vias (0 differences).
 Revision A's figures come from the sign-off runs on its final layout of
 the current RTL (flow of 9c015d6; `--record` at 9c015d6, then
 `--release` at 86173c7, which only removed the two obsolete pending rows)
-and our checks on it. Revision B's come from its sign-off run
-(`--record`) on its first layout of the current RTL, same flow, and our
-checks on it (runs/register_port_reset.rst). Figures that rest on an SRAM
+and our checks on it. Revision B's come from the sign-off runs on its
+final layout after the eco fix stage (flow of bffde0a; `--record` and
+`--release` at bffde0a) and our checks on it (runs/register_port_reset.rst). Figures that rest on an SRAM
 arc use the kit's typical-only macro views and are estimates.
 
-| target | limit | revision A (signed off) | revision B (not signed off) |
+| target | limit | revision A (signed off) | revision B (signed off) |
 |---|---|---|---|
-| setup, func, 5% OCV | slack >= 0 | +14.08 ps SS, +136.1 TT, +187.0 FF | +8.23 ps SS, +120.1 TT, +163.9 FF |
-| hold, every mode and corner | slack >= 0 | +1.07 ps FF, +8.67 TT, +16.46 SS (trimmed) | -6.34 ps FF on 14 scan-input endpoints (open), +8.72 TT, +17.83 SS |
+| setup, func, 5% OCV | slack >= 0 | +14.08 ps SS, +136.1 TT, +187.0 FF | +8.31 ps SS, +119.6 TT, +163.4 FF |
+| hold, every mode and corner | slack >= 0 | +1.07 ps FF, +8.67 TT, +16.46 SS (trimmed) | +0.89 ps FF, +8.72 TT, +17.83 SS (delay cells of the eco fix stage) |
 | static IR drop | <= 3% per rail | 2.63% (18.4 mV) at 179.8 mW | 2.63% (18.4 mV) at 179.8 mW |
-| data slew and load | Liberty's 320 ps and limits | no pin over (worst 306.3 ps at SS) | one pin at 337.2 ps at SS (open) |
+| data slew and load | Liberty's 320 ps and limits | no pin over (worst 306.3 ps at SS) | no pin over (worst 319.7 ps at FF, 301.7 ps at SS) |
 | clock-pin slew | <= 60 ps at TT | 35.9 ps | 36.0 ps |
-| port skew at port registers | within 5% of the period of the mean arrival | 58.3 ps at SS against 58.8 ps (an ingress chain register, early side); the PHY response registers 67.3 ps before the eco stage's moves | 49.6 ps at SS; 97.3 ps before the moves (flow's reading) |
-| core_clk insertion at SS | latest register <= 280 ps | 230.7 to 388.6 ps, mean 294.6 ps (open) | 234.2 to 429.0 ps, mean 305.3 ps (open) |
+| port skew at port registers | within 5% of the period of the mean arrival | 58.3 ps at SS against 58.8 ps (an ingress chain register, early side); the PHY response registers 67.3 ps before the eco stage's moves | 49.9 ps at FF, 44.7 ps at SS; 97.3 ps before the moves (flow's reading) |
+| core_clk insertion at SS | latest register <= 280 ps | 230.7 to 388.6 ps, mean 294.6 ps (open) | 234.2 to 429.5 ps, mean 305.5 ps (open) |
 | port budgets, drivers, loads, derates | as the specification | sdc, constrained, exceptions pass | sdc, constrained, exceptions pass |
-| `scan_en` in the shift budget | slack >= 0 to the loads of both clocks | setup +5,067.9 ps (core_clk), +5,519.6 ps (reg_clk); hold +153.0 ps, +32.4 ps (`make scan-enable-timing`) | setup +4,739.2 ps (core_clk), +5,336.7 ps (reg_clk); hold +260.0 ps, +35.5 ps (`make revb-scan-enable-timing`) |
+| `scan_en` in the shift budget | slack >= 0 to the loads of both clocks | setup +5,067.9 ps (core_clk), +5,519.6 ps (reg_clk); hold +153.0 ps, +32.4 ps (`make scan-enable-timing`) | setup +4,738.6 ps (core_clk), +5,336.7 ps (reg_clk); hold +260.5 ps, +35.4 ps (`make revb-scan-enable-timing`) |
 | assembler throughput | >= 1 word per cycle | 1.0 | 1.0 |
 | plan latency x evaluators | <= 160 | 47 x 2 = 94 | 47 x 2 = 94 |
-| planned size | corrected to the design (doc/spec.rst, Sizes) | 54,744 synthesized, 74,799 placed with taps | 55,370 synthesized, 75,358 placed |
+| planned size | corrected to the design (doc/spec.rst, Sizes) | 54,744 synthesized, 74,799 placed with taps | 55,370 synthesized, 75,372 placed |
 | utilization | <= 56% | 54.5% final | 54.6% final |
 | placement density | <= 70% in every 20 um bin | 73.7% in one bin (open, three attempts) | 74.8% in one bin (open) |
 | SLVT share | <= 32% of cells | 8.7% (`make vt-share`) | 11.4% (`make revb-vt-share`) |
 | routing | no overflow, no violation | 0 overflow at global route; 0 router markers; 0 DRC markers; lvs passes | 0 overflow; 0 router, 0 DRC markers; lvs passes |
-| logic equivalence | final netlist equals synthesis and RTL | equiv passes; rtl passes with 7 of 55,592 points on random cycles, at the plain and the release bars | equiv passes; rtl passes with 6 of 55,600 points on random cycles at the plain bars |
+| logic equivalence | final netlist equals synthesis and RTL | equiv passes; rtl passes with 7 of 55,592 points on random cycles, at the plain and the release bars | equiv passes; rtl passes with 6 of 55,600 points on random cycles, at the plain and the release bars |
 | coverage | 90% of lines and branches | 100% of lines, 99.7% of branches | 100%, 99.7% |
 | mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 |
 | scan shift, four-state | every chain flushes, no unknown control output | 17 chains pass; pass at 1455.2 ns | 17 chains pass |
@@ -102,32 +107,22 @@ Closed: the specification, interface, design review and integration notes
 (`doc/`), the reference model and testbench, the RTL with the register
 port's reset edge mended, revision B's patches, constraints by mode with
 `scan_en` timed to the loads of both clocks, the flow from synthesis to GDS
-for both revisions with the eco stage, the eco route from the guides and
-the trim on the routed database (hold by slower and slew by faster Vt
-twins), the eco stage's port skew moves, the supply grid sized from the
-workload's current, and revision A's layout of the current RTL, signed
-off at the release bars (its plain run before that passed every check and
-failed only on the two pending rows that it made obsolete); on revision
-B's layout, timing except the hold misses below, port skew, drop, DRC,
-LVS, equivalence and the frozen comparison.
+for both revisions with the eco stage, the eco route from the guides, the
+trim on the routed database (hold by slower and slew by faster Vt twins)
+and the eco fix stage after it (delay cells and stronger drivers, routed
+incrementally), the eco stage's port skew moves, the supply grid sized
+from the workload's current, and both revisions' layouts of the current
+RTL, each signed off at the release bars (each plain run before that
+passed every check and failed only on pending rows that it made
+obsolete).
 
-Open (the first four stand in `signoff/pending`; the others are not rows
+Open (the first two stand in `signoff/pending`; the others are not rows
 that the sign-off command reads):
 
-- Revision B's hold at FF: 14 scan-input endpoints of user 10's low words
-  at up to -6.34 ps (58.5 ps in all). The eco stage's port skew moves hung
-  nine group buffers on the output net of `clkbuf_4_11_0`, and its hold
-  repair then read the changed nets without wires, so it saw no miss
-  there. The trim cannot slow a QN-to-SI hop whose launching flop is RVT
-  already. The mend is delay cells through a routed ECO; one was tried
-  and its incremental route stopped on DRT-1231 at a flop it had not
-  changed, so it was not committed.
-- Revision B's slew: one pin at 337.2 ps at SS against 320 ps
-  (`place14257/A`, driven by an SLVT BUFx2 already), for the same routed
-  ECO.
 - Clock figures: the latest register at 388.6 ps in revision A's layout
-  (343.3 ps on Release 1.0's layout) against 280 ps, after three
-  recorded attempts (runs/clock_tree_2.rst).
+  and 429.5 ps in revision B's (343.3 ps on Release 1.0's layout of
+  revision A) against 280 ps, after three recorded attempts
+  (runs/clock_tree_2.rst).
   Sign-off's clock slew passes.
 - Placement density: 73.7% (A's layout) and 74.8% (B's layout of the
   current RTL) against 70% after three attempts (runs/closure_run_2.rst,
@@ -135,11 +130,20 @@ that the sign-off command reads):
   a lower placer target reached 67.6% at global route but lost setup, a
   partial blockage moved the peak to the next bin, and fewer clock-gate
   clones gave their room to hold buffers.
-- Revision B at the release bars: not run, since its plain run fails.
-  Revision A's release run passed with the rtl check's 7 allocator points
-  on random cycles; a form of the allocator's population counts that the
-  proof settles was not begun. Release runs must have the machine to
-  themselves (runs/release_bars.rst).
+- Revision A's release run passed with the rtl check's 7 allocator points
+  on random cycles, and revision B's with 6; a form of the allocator's
+  population counts that the proof settles was not begun. Release runs
+  must have the machine to themselves (runs/release_bars.rst).
+- Thin margins on revision B's layout: hold +0.89 ps at FF, and the worst
+  data slew 319.7 ps at FF against 320 ps, on the test enable of a clock
+  gate clone (`u_assembler.g_user[1].u_user.u_gate_high.u_icg_clone_32/SE`),
+  driven by the scan enable tree.
+- The eco fix stage's incremental route covers the whole block in each
+  pass, and the router stopped twice on DRT-1231 at flops the stage had
+  not changed before the third try routed clean: 71 minutes for 15 cells
+  on revision B, about as long as the route from the guides. The retry
+  destroys the wires of the reported pin's net only; the recipe gives up
+  after eight tries.
 - The flow's own port timing after routing is not sign-off's:
   `flow/load.tcl` reads the SDC before the wires, so the reference
   register of the port budgets is chosen on timing without wires. On
@@ -180,7 +184,9 @@ that the sign-off command reads):
   (runs/release_bars.rst). Revision B has not been rebuilt from an empty
   folder on this machine.
 - Weaknesses in the scripts, not mended: `flow/hold_trim.tcl` repeats the
-  footprint and pin procedures of `flow/eco.tcl`, and the sign-off
+  footprint and pin procedures of `flow/eco.tcl`, and `flow/eco_fix.tcl`
+  repeats the trim's slew report reader and a variant of its short
+  endpoint search, and the sign-off
   configurations of the routed and the eco databases are two copies of one
   (both are stage inputs, so an edit reruns the eco stage and its route
   from the guides); the extraction recipes in the Makefile and
@@ -247,9 +253,9 @@ Release 1.0 is commit d1a7f50: the RTL, revision B's patches, the flow of
 ca17d3b (the eco stage, the route from the guides and the hold trim), the
 constraints, both sign-off configurations and the pending list as they are
 there. Commits up to 2cde5a1 add records and documents only; a8c029c
-changes the RTL, ebf82b2 the constraints, 52f4a28 the trim stage and
-cc0c376 and 9c015d6 the eco stage, so the current commit is not Release
-1.0.
+changes the RTL, ebf82b2 the constraints, 52f4a28 the trim stage,
+cc0c376 and 9c015d6 the eco stage and bffde0a adds the eco fix stage, so
+the current commit is not Release 1.0.
 
 `make signoff` ran in a clone of main at d1a7f50 with no local change. Its
 build folder held the third closure run's final layouts of both revisions,
