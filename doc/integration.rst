@@ -373,7 +373,10 @@ the LEF and each Liberty model in a fresh session, and each was within
 12 ps of the database's own timing at SS, TT and FF, in both revisions.
 Given the SS model in the FF model's place (``make views-check-fails``,
 tests/cases/views_slow_in_fast.tcl), the same check failed with 19 of its
-20 comparisons off at FF on revision A's views.
+20 comparisons off at FF on revision A's views. The same check passes at
+SS, TT and FF on both revisions' views of the current RTL's final layouts
+(run record "Register port reset edge and scan_en timing", section
+"Hand-off views").
 
 Each SDC stands alone. It gives the budgets against a register of the block
 near the mean arrival (``-reference_pin``) and lists the mean arrivals at

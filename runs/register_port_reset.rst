@@ -553,3 +553,32 @@ there: the stage copies the trimmed database when it has nothing to
 mend, the copy kept the original's date, which is older than the stage's
 stamp. The copy was the same (cmp) and the final stage did not run. The
 recipe now touches the stage's database after it.
+
+Hand-off views
+--------------
+
+``make views`` with c9d89ef's flow, 00:45 to 01:00 (partly beside the CI
+run of that commit), wrote both revisions' views from their final databases, one
+session a corner for the timing models, and ran the views check on each:
+``VIEWS CHECK PASS`` at SS, TT and FF in both revisions, 20 port checks a
+corner. Where an output has no early-to-late spread, view and database
+differ by 6.0 ps at most in revision A and 7.0 ps in revision B, against
+the check's 12 ps.
+
+Plain runs of both revisions
+----------------------------
+
+At c9d89ef, on the same final layouts, one after the other and beside no
+other run: ``signoff run signoff/fulmar_mudl.toml -j 8 --out
+build/signoff/plain`` (01:04 to 01:23) and ``signoff run
+signoff/fulmar_mudl_revb.toml -D build=build -j 8 --out
+build/signoff/revb_plain`` (01:23 to 01:53)::
+
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS fulmar_mudl: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS fulmar_mudl-revb: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Their figures equal the recorded ones (setup +14.08 ps and +8.31 ps at
+SS, hold +1.07 ps and +0.89 ps at FF).

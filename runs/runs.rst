@@ -587,3 +587,11 @@ with the built tree after it.
      - 0
      - 0 markers, drc and lvs pass
      - record 20 of 20, rtl 7 of 7 (6 of 55,600 points on random cycles), mutants 2 of 2 (survivor 9); density 74.8%, clock figures 429.5 ps (pending)
+   * - revisions A and B, plain sign-off runs, c9d89ef (register_port_reset)
+     - sign-off: SIGNOFF PASS, 29 and 30 passed
+     - +14.08 and +8.31 (SS, sign-off)
+     - 0
+     - +1.07 and +0.89 (FF)
+     - 0
+     - 0 markers, drc and lvs pass
+     - record 19 of 19 and 20 of 20

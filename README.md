@@ -30,10 +30,14 @@ odb, DEF and netlist it leads to are byte-identical to the signed-off
 ones (the GDS differs only in the dates of its records). Revision B:
 `signoff run signoff/fulmar_mudl_revb.toml -D build=build --release` gave
 `SIGNOFF PASS fulmar_mudl-revb: 30 passed` on its final layout at
-bffde0a, alone on the machine. Its plain run before that passed every
-check and failed only on the two pending rows of its earlier hold and
-slew misses, which the eco fix stage mended and which are gone
-(runs/register_port_reset.rst, "Revision B's routed fixes").
+bffde0a, alone on the machine. Its `--record` run before that passed
+every check and failed only on the two pending rows of its earlier hold
+and slew misses, which the eco fix stage mended and which are gone
+(runs/register_port_reset.rst, "Revision B's routed fixes"). At c9d89ef
+plain runs (no `--release`, no `--record`) of both levels, one after the
+other on the same layouts, gave `SIGNOFF PASS fulmar_mudl: 29 passed` and
+`SIGNOFF PASS fulmar_mudl-revb: 30 passed` ("Plain runs of both
+revisions").
 
 The RTL of a8c029c no longer performs a register write that a reg_clk
 reset withdrew, and the constraints of ebf82b2 time `scan_en` to its
@@ -99,7 +103,7 @@ arc use the kit's typical-only macro views and are estimates.
 | mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 |
 | scan shift, four-state | every chain flushes, no unknown control output | 17 chains pass; pass at 1455.2 ns | 17 chains pass |
 | frozen design | revision A's outline, pins, macros, grid | - | 0 differences against revision A's final layout (rows, pins, macros, taps, supply shapes, vias); sign-off's frozen check passes |
-| hand-off views | each view timed against the block | not rebuilt on this layout | not rebuilt on this layout |
+| hand-off views | each view timed against the block | views check passes at SS, TT and FF (20 port checks a corner within 12 ps; `make views`) | views check passes at SS, TT and FF (the same) |
 
 ## Closed and open
 
@@ -112,9 +116,7 @@ trim on the routed database (hold by slower and slew by faster Vt twins)
 and the eco fix stage after it (delay cells and stronger drivers, routed
 incrementally), the eco stage's port skew moves, the supply grid sized
 from the workload's current, and both revisions' layouts of the current
-RTL, each signed off at the release bars (each plain run before that
-passed every check and failed only on pending rows that it made
-obsolete).
+RTL, each signed off at the plain and the release bars.
 
 Open (the first two stand in `signoff/pending`; the others are not rows
 that the sign-off command reads):
@@ -158,7 +160,6 @@ that the sign-off command reads):
   58.8 ps, at SS), on an ingress chain register on the early side whose
   branch the eco stage's moves do not touch; moves for early registers
   are not part of the stage.
-- Hand-off views of the new layouts were not made (`make views`).
 - Mutant 9 survives in both revisions (the scan enable of the
   queue-write clock gate inverted, which holds the gate open while no queue
   is written). The registers behind that gate feed only the queue macros'
