@@ -77,8 +77,9 @@ the current RTL (flow of 9c015d6; `--record` at 9c015d6, then
 `--release` at 86173c7, which only removed the two obsolete pending rows)
 and our checks on it. Revision B's come from the sign-off runs on its
 final layout after the eco fix stage (flow of bffde0a; `--record` and
-`--release` at bffde0a) and our checks on it (runs/register_port_reset.rst). Figures that rest on an SRAM
-arc use the kit's typical-only macro views and are estimates.
+`--release` at bffde0a) and our checks on it
+(runs/register_port_reset.rst). Figures that rest on an SRAM arc use the
+kit's typical-only macro views and are estimates.
 
 | target | limit | revision A (signed off) | revision B (signed off) |
 |---|---|---|---|
@@ -186,8 +187,11 @@ that the sign-off command reads):
   folder on this machine.
 - Weaknesses in the scripts, not mended: `flow/hold_trim.tcl` repeats the
   footprint and pin procedures of `flow/eco.tcl`, and `flow/eco_fix.tcl`
-  repeats the trim's slew report reader and a variant of its short
-  endpoint search, and the sign-off
+  repeats the trim's slew report reader, a variant of its short endpoint
+  search, and the eco stage's legalization of new cells beside locked
+  ones and its gathering of the nets to route again (any edit to the
+  stage reruns revision B's fix route, so these were left), and the
+  sign-off
   configurations of the routed and the eco databases are two copies of one
   (both are stage inputs, so an edit reruns the eco stage and its route
   from the guides); the extraction recipes in the Makefile and
