@@ -535,7 +535,7 @@ Revision B at the release bars
     SIGNOFF PASS fulmar_mudl-revb: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
 **Revision B of the current RTL is signed off at the release bars.** Its
-figures equal the plain run's.
+figures line equals that of the ``--record`` run above.
 
 Our checks on revision B's final layout after the eco fix stage (``make
 revb-final-check`` and, with ``-k``, the other five): standard cells
@@ -561,7 +561,7 @@ Hand-off views
 run of that commit), wrote both revisions' views from their final databases, one
 session a corner for the timing models, and ran the views check on each:
 ``VIEWS CHECK PASS`` at SS, TT and FF in both revisions, 20 port checks a
-corner. Where an output has no early-to-late spread, view and database
+corner. On the rows with no early-to-late spread, view and database
 differ by 6.0 ps at most in revision A and 7.0 ps in revision B, against
 the check's 12 ps.
 

@@ -189,8 +189,9 @@ that the sign-off command reads):
   footprint and pin procedures of `flow/eco.tcl`, and `flow/eco_fix.tcl`
   repeats the trim's slew report reader, a variant of its short endpoint
   search, and the eco stage's legalization of new cells beside locked
-  ones and its gathering of the nets to route again (any edit to the
-  stage reruns revision B's fix route, so these were left), and the
+  ones and its gathering of the nets to route again, and keeps an unused
+  `before` from its slew list (any edit to the stage reruns revision B's
+  fix route, so these were left), and the
   sign-off
   configurations of the routed and the eco databases are two copies of one
   (both are stage inputs, so an edit reruns the eco stage and its route
