@@ -64,24 +64,35 @@ mean clock arrival at the block's registers, which sign-off reports as
 between its early and late arrival and leaves the clock gates and the
 macros out. The DMA, completion, register and scan ports are timed from
 that mean, so a parent balanced to it sees the budgets of the next section.
-The sign-off run of the closure run (run record "Closure run of revision
-A") gave the figures below, the same in both modes.
+The figures below are those of the delivered final layouts of the current
+RTL, the same in both modes, from the plain sign-off runs of both
+revisions at c9d89ef (run record "Register port reset edge and scan_en
+timing", section "Plain runs of both revisions"). They equal those of the
+release runs on the same layouts (revision A at 86173c7, revision B at
+bffde0a). Each revision's parent takes the figures of that revision.
 
-==========  ========  ========  ========
-clock       SS (ps)   TT (ps)   FF (ps)
-==========  ========  ========  ========
-core_clk    268.1     214.3     186.5
-reg_clk     171.1     127.7     106.7
-==========  ========  ========  ========
+==========  ========  ========  ========  ========  ========  ========
+\           revision A                    revision B
+----------  ----------------------------  ----------------------------
+clock       SS (ps)   TT (ps)   FF (ps)   SS (ps)   TT (ps)   FF (ps)
+==========  ========  ========  ========  ========  ========  ========
+core_clk    272.1     217.8     189.9     282.6     227.7     199.4
+reg_clk     147.4     115.2     98.5      145.3     110.2     91.7
+==========  ========  ========  ========  ========  ========  ========
 
 For example, at SS a parent register that drives ``dma_tdata`` is clocked
-268 ps after the edge reaches the block's ``core_clk`` pin, and it then has
-530 ps from its own edge to the pin. The registers of the block on port
-paths lie within 56.4 ps of the mean (worst clock and corner, same run),
-against sign-off's bars of 58.8 ps (5% of the period on ``core_clk``) and
-500 ps. Our own clock figures take the late arrival
-at every flop and macro clock pin instead, so they read higher, 290.2 ps on
-average at SS and 358.2 ps at the latest register (same run).
+272 ps (revision A) or 283 ps (revision B) after the edge reaches the
+block's ``core_clk`` pin, and it then has 530 ps from its own edge to the
+pin. The registers of the block on port paths lie within 58.3 ps of the
+mean in revision A (at SS) and 49.9 ps in revision B (at FF), the worst
+clock and corner of the same runs, against sign-off's bars of 58.8 ps (5%
+of the period on ``core_clk``) and 500 ps. Our own clock figures take the
+late arrival at every flop and macro clock pin instead, so they read
+higher: at SS 294.6 ps on average and 388.6 ps at the latest register in
+revision A, and 305.5 ps and 429.5 ps in revision B (``make
+clock-figures`` and ``make revb-clock-figures`` on the same layouts; run
+record "Register port reset edge and scan_en timing", sections "Revision
+A after the port skew ECO" and "Revision B at the release bars").
 
 The PHY ports are timed at the die edge in func mode, from the edge at the
 block's ``core_clk`` pin with no latency credit, because the PHY's own clock
@@ -123,7 +134,8 @@ ports                                          clock      func (ps)   from    sh
 The functional budgets are the interface's (section "Ports") and hold in
 both modes. The scan ports take 30% of their clock's period in every
 mode. Sign-off's ``sdc`` check holds the constraints of both modes to these
-figures, and it passed in the sign-off run of d31c77c.
+figures, and it passed in the sign-off runs of both
+revisions' final layouts at c9d89ef.
 
 The test inputs and the resets have no budget in sign-off's modes.
 ``test_mode`` and ``scan_en`` are constant in each mode, 0 in func and 1 in
@@ -447,7 +459,7 @@ sign-off configuration, and every open item is listed in the README.
        the gate reach only the queue macros' write data and a write select
        that ``broadcast_valid`` qualifies.
    * - size
-     - 54,744 cells synthesized and 74,773 standard cells, taps included,
+     - 54,744 cells synthesized and 74,799 standard cells, taps included,
        in the final layout of the current RTL (55,019 synthesized and
        67,263 placed on Release 1.0's), against about 48,000 planned
      - The plan's figure was an estimate made before the first synthesis

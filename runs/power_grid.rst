@@ -27,7 +27,7 @@ about eight minutes a variant.
 ========  ====================================================  ======  ======
 variant   grid                                                  VDD     VSS
 ========  ====================================================  ======  ======
-old       as signed off, fed by every overlapping pad           12.18%  8.62%
+old       as sign-off read it, fed by every overlapping pad     12.18%  8.62%
 g1        M7 0.544/10.8, M8 1.6/5.4, M9 2.0/10.8; macro grid    3.45%   4.09%
           M5 0.12/1.08, M6 0.288/2.7, M7 0.544/5.4
 g2        g1 with M7 0.544/5.4 and M9 1.6/5.4                   2.66%   3.51%

@@ -328,7 +328,8 @@ build/signoff/release`` at 86173c7 (the pending rows removed), 20:07 to
     PASS  record       19 of 19 items passed, 0 s
     SIGNOFF PASS fulmar_mudl: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-**Revision A of the current RTL is signed off at the release bars.** The
+**Revision A of the current RTL passes the sign-off command at the
+release bars.** The
 port skew check's widest register is now on the early side,
 ``u_ingress.g_chain[38].following[1]``, 58.3 ps before the mean at SS
 against 58.8 ps; the ECO did not touch its branch (a chain gate hung
@@ -485,8 +486,8 @@ kept every other wire.
 Revision A: ``make gds`` after the change ran the stage, which found 0
 register pins short of hold and 0 pins over their slew limit and copied
 the trimmed database; the final stage and the GDS ran again. The final
-odb, DEF and netlist are byte-identical (cmp) to the ones signed off at
-86173c7, and the GDS differs from the one streamed before only in the
+odb, DEF and netlist are byte-identical (cmp) to the ones that passed the
+sign-off command at 86173c7, and the GDS differs from the one streamed before only in the
 dates of its library and structure records (a record-by-record
 comparison: 196 date records, no other difference).
 
@@ -534,7 +535,8 @@ Revision B at the release bars
     PASS  record       20 of 20 items passed, 0 s
     SIGNOFF PASS fulmar_mudl-revb: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
-**Revision B of the current RTL is signed off at the release bars.** Its
+**Revision B of the current RTL passes the sign-off command at the
+release bars.** Its
 figures line equals that of the ``--record`` run above.
 
 Our checks on revision B's final layout after the eco fix stage (``make

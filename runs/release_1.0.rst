@@ -165,7 +165,7 @@ Verdicts
      - make signoff
      - --release
      - pending rows
-     - signed off
+     - sign-off command passes
    * - A
      - SIGNOFF PASS, 28 passed; our final-check and clock-figures fail
      - SIGNOFF FAIL, 27 passed, rtl failed

@@ -50,7 +50,7 @@ job on the machine; largest process 10.5 GB::
 Every check passed, lock (2 of 2) and record (19 of 19) included: setup
 +0.616 ps at SS, hold +1.6 ps at FF, 179.77 mW, 826,881 um of wire,
 12,085 um2 of cells, 55,019 synthesized cells. **Revision A of Release 1.0
-is signed off at the release bars.**
+passes the sign-off command at the release bars.**
 
 What the rtl folder holds (``build/signoff/full/rtl``):
 
@@ -170,7 +170,8 @@ switched: it does not mend the case it was set for.
 
 What this leaves:
 
-- Revision A is signed off at the release bars by the run alone above.
+- Revision A passes the sign-off command at the release bars in the run
+  alone above.
 - A release-bars run of this design must have the machine to itself:
   beside other sign-off runs, the rtl check switches readings after about
   35 minutes, and the second reading fails. The command's documentation

@@ -21,54 +21,38 @@ is still the closure run's.*
 
 ## Status
 
-Both revisions of the current RTL are signed off. Revision A: `signoff
-run signoff/fulmar_mudl.toml --release` gave `SIGNOFF PASS fulmar_mudl: 29
-passed` on its final layout at 86173c7, whose flow is 9c015d6's
-(runs/register_port_reset.rst, "Revision A at the release bars"); the
-eco fix stage of bffde0a finds nothing to mend there, and the final
-odb, DEF and netlist it leads to are byte-identical to the signed-off
-ones (the GDS differs only in the dates of its records). Revision B:
-`signoff run signoff/fulmar_mudl_revb.toml -D build=build --release` gave
-`SIGNOFF PASS fulmar_mudl-revb: 30 passed` on its final layout at
-bffde0a, alone on the machine. Its `--record` run before that passed
-every check and failed only on the two pending rows of its earlier hold
-and slew misses, which the eco fix stage mended and which are gone
-(runs/register_port_reset.rst, "Revision B's routed fixes"). At c9d89ef
-plain runs (no `--release`, no `--record`) of both levels, one after the
-other on the same layouts, gave `SIGNOFF PASS fulmar_mudl: 29 passed` and
-`SIGNOFF PASS fulmar_mudl-revb: 30 passed` ("Plain runs of both
-revisions").
+Both revisions of the current RTL pass the sign-off command at the plain
+and the release bars. The design is not signed off, because our clock
+figures and placement density miss their targets (see "Closed and open").
 
-The RTL of a8c029c no longer performs a register write that a reg_clk
-reset withdrew, and the constraints of ebf82b2 time `scan_en` to its
-reg_clk loads, so both revisions were laid out again. The eco stage now
-also moves the clock buffers of port registers that come late up the
-tree (cc0c376, 9c015d6): it took revision A's PHY response registers from
-67.3 ps after the mean arrival at SS (58.8 ps allowed) to within the
-limit, and revision B's from 97.3 ps (flow's reading). In revision B the
-moves hung nine buffers on one trunk net, and the stage's hold repair read
-the changed nets without wires, which left 14 hold misses at FF (-6.34 ps)
-and one slew miss; the eco fix stage after the trim (bffde0a) put delay
-cells in front of those pins and a stronger driver on the slow net, and
-routed them incrementally, retrying where the router stopped on a pin
-without an access point.
-
-Release 1.0 (d1a7f50, section "Release 1.0") signed off both revisions on
-the RTL before a8c029c at the plain bars, and revision A also at the
-release bars (runs/release_bars.rst). Release runs need the machine to
-themselves: beside two more sign-off runs, the rtl check went on to a
-second reading of the RTL after about 35 minutes and failed.
+The final layouts of both revisions are of the RTL of a8c029c (revision
+B with its patches in `eco/`) and the constraints of ebf82b2. Revision A: `signoff run signoff/fulmar_mudl.toml
+--release` gave `SIGNOFF PASS fulmar_mudl: 29 passed` on its final layout
+at 86173c7 (runs/register_port_reset.rst, "Revision A at the release
+bars"); with the flow of bffde0a and later its final odb, DEF and netlist
+are byte-identical to that layout's, and its GDS differs only in the dates
+of its records. Revision B: `signoff run signoff/fulmar_mudl_revb.toml -D
+build=build --release` gave `SIGNOFF PASS fulmar_mudl-revb: 30 passed` on
+its final layout at bffde0a ("Revision B at the release bars"). At
+c9d89ef, plain runs (no `--release`, no `--record`) of both levels on the
+same layouts gave `SIGNOFF PASS fulmar_mudl: 29 passed` and `SIGNOFF PASS
+fulmar_mudl-revb: 30 passed` ("Plain runs of both revisions").
 
 Our own targets are not all met, and each miss stands in `signoff/pending`
 with its figure and cause: the clock figures (latest register at 388.6 ps
-in revision A's layout, against 280 ps) and placement density (73.7%
-against 70%), each after three recorded attempts. Our other checks pass
-on revision A's layout, among them the `scan_en` timing check.
+in revision A's layout and 429.5 ps in revision B's, against 280 ps) and
+placement density (73.7% and 74.8%, against 70%), each after three
+recorded attempts. Our other checks pass on both layouts, among them the
+`scan_en` timing check.
+
+Release 1.0 (d1a7f50, section "Release 1.0") passed the sign-off command
+in both revisions on the RTL before a8c029c at the plain bars, and in
+revision A also at the release bars (runs/release_bars.rst).
 
 Revision B is specified, reviewed (doc/design_review.rst, B1 to B11),
-patched in `eco/` and built from revision A's grid database. Its Release
-1.0 final layout equals revision A's in outline, rows, pins, macros, taps,
-supply shapes and vias (0 differences).
+patched in `eco/` and built from revision A's grid database. Its final
+layout equals revision A's in outline, rows, pins, macros, taps, supply
+shapes and vias (0 differences).
 
 ## Targets and results
 
@@ -81,14 +65,14 @@ final layout after the eco fix stage (flow of bffde0a; `--record` and
 (runs/register_port_reset.rst). Figures that rest on an SRAM arc use the
 kit's typical-only macro views and are estimates.
 
-| target | limit | revision A (signed off) | revision B (signed off) |
+| target | limit | revision A | revision B |
 |---|---|---|---|
 | setup, func, 5% OCV | slack >= 0 | +14.08 ps SS, +136.1 TT, +187.0 FF | +8.31 ps SS, +119.6 TT, +163.4 FF |
 | hold, every mode and corner | slack >= 0 | +1.07 ps FF, +8.67 TT, +16.46 SS (trimmed) | +0.89 ps FF, +8.72 TT, +17.83 SS (delay cells of the eco fix stage) |
 | static IR drop | <= 3% per rail | 2.63% (18.4 mV) at 179.8 mW | 2.63% (18.4 mV) at 179.8 mW |
 | data slew and load | Liberty's 320 ps and limits | no pin over (worst 306.3 ps at SS) | no pin over (worst 319.7 ps at FF, 301.7 ps at SS) |
 | clock-pin slew | <= 60 ps at TT | 35.9 ps | 36.0 ps |
-| port skew at port registers | within 5% of the period of the mean arrival | 58.3 ps at SS against 58.8 ps (an ingress chain register, early side); the PHY response registers 67.3 ps before the eco stage's moves | 49.9 ps at FF, 44.7 ps at SS; 97.3 ps before the moves (flow's reading) |
+| port skew at port registers | within 5% of the period of the mean arrival | 58.3 ps at SS against 58.8 ps (an ingress chain register, early side) | 49.9 ps at FF, 44.7 ps at SS |
 | core_clk insertion at SS | latest register <= 280 ps | 230.7 to 388.6 ps, mean 294.6 ps (open) | 234.2 to 429.5 ps, mean 305.5 ps (open) |
 | port budgets, drivers, loads, derates | as the specification | sdc, constrained, exceptions pass | sdc, constrained, exceptions pass |
 | `scan_en` in the shift budget | slack >= 0 to the loads of both clocks | setup +5,067.9 ps (core_clk), +5,519.6 ps (reg_clk); hold +153.0 ps, +32.4 ps (`make scan-enable-timing`) | setup +4,738.6 ps (core_clk), +5,336.7 ps (reg_clk); hold +260.5 ps, +35.4 ps (`make revb-scan-enable-timing`) |
@@ -117,7 +101,8 @@ trim on the routed database (hold by slower and slew by faster Vt twins)
 and the eco fix stage after it (delay cells and stronger drivers, routed
 incrementally), the eco stage's port skew moves, the supply grid sized
 from the workload's current, and both revisions' layouts of the current
-RTL, each signed off at the plain and the release bars.
+RTL, each passing the sign-off command at the plain and the release
+bars.
 
 Open (the first two stand in `signoff/pending`; the others are not rows
 that the sign-off command reads):
@@ -209,11 +194,12 @@ that the sign-off command reads):
 
 ## Using it
 
-The project needs the machine's `signoff` command, which is the sign-off:
-only its SIGNOFF PASS signs a revision off. It also needs Yosys with
-`read_slang`, OpenROAD and OpenROAD-flow-scripts in `$FLOW_HOME`, Verilator 5,
-Icarus Verilog, KLayout with its Python module (`$PYTHON_EXE`), GNU patch and
-the ASAP7 kit under `$FLOW_HOME/platforms/asap7`.
+The project needs the machine's `signoff` command, which is the sign-off.
+It also needs Yosys with `read_slang`, OpenROAD and OpenROAD-flow-scripts in
+`$FLOW_HOME`, Verilator 5, Icarus Verilog, KLayout with its Python module
+(`$PYTHON_EXE`), GNU patch and the ASAP7 kit under
+`$FLOW_HOME/platforms/asap7`. The design is signed off when `make signoff`
+gives SIGNOFF PASS at both levels and our own checks pass.
 
     make ci            # the test command: sign-off of lock, design, bench, coverage
                        # and mutants for revision A and of lock, design, bench and
@@ -273,10 +259,10 @@ clone; revision B's first release run was killed by the out-of-memory
 killer with no verdict and was run again. The lock, which the clone
 cannot see, passed in the project's checkout at d1a7f50.
 
-| revision | make signoff | --release | pending rows | signed off |
+| revision | make signoff | --release | pending rows | sign-off command passes |
 |---|---|---|---|---|
-| A | SIGNOFF PASS, 28 passed; our final-check (density 72.9%) and clock-figures (343.3 ps) fail | beside two more sign-off runs: SIGNOFF FAIL, 27 passed, rtl failed; alone, on the layout rebuilt from an empty folder: SIGNOFF PASS, 29 passed (runs/release_bars.rst) | clock-figures, final-check | yes, at the plain and the release bars |
-| B | SIGNOFF PASS, 29 passed; our revb-final-check (73.6%) and revb-clock-figures (339.8 ps) fail | beside other runs: SIGNOFF FAIL, 28 passed, rtl failed; not yet run alone | revb-clock-figures, revb-final-check | at the plain bars yes; at the release bars not yet |
+| A | SIGNOFF PASS, 28 passed; our final-check (density 72.9%) and clock-figures (343.3 ps) fail | beside two more sign-off runs: SIGNOFF FAIL, 27 passed, rtl failed; alone, on the layout rebuilt from an empty folder: SIGNOFF PASS, 29 passed (runs/release_bars.rst) | clock-figures, final-check | at the plain and the release bars |
+| B | SIGNOFF PASS, 29 passed; our revb-final-check (73.6%) and revb-clock-figures (339.8 ps) fail | beside other runs: SIGNOFF FAIL, 28 passed, rtl failed; not yet run alone | revb-clock-figures, revb-final-check | at the plain bars; at the release bars not yet |
 
 An earlier release candidate, 689e504, gave SIGNOFF FAIL at the release
 bars in both revisions (A: electrical; B: no final layout then); its record
