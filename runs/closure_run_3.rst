@@ -114,8 +114,8 @@ with a margin of 2 ps, on sign-off's extraction of the routing that the
 route from the guides then replaced. The new routing moved these two
 paths by at least 5.2 ps and 2.3 ps. The fix is a hold margin in the eco
 stage that covers the reroute, or a swap to a slower flavor on the routed
-database, which needs no new wire; neither could be run and put through sign-off in
-this session.
+database, which needs no new wire; neither could be run and put through
+sign-off in this session.
 
 Revision A's rtl check failed too: 1,333 of 17,383 registers and 40 inputs
 of payload bank 3 "differ from the RTL". The equiv check, final netlist
@@ -188,7 +188,8 @@ at FF::
 In the flow's timing of revision A's trimmed database in a fresh session,
 the worst setup slack stayed +0.62 ps (u_assembler.hit[1], as before);
 the trim session's own closing report printed -553.35 ps, which a fresh
-session did not reproduce. Both trimmed layouts then went through sign-off again.
+session did not reproduce. Both trimmed layouts then went through
+sign-off again.
 
 A later probe repeated the trim on revision A's eco database in a scratch
 folder (the stage's script, with the database write replaced by reports)

@@ -487,8 +487,8 @@ Revision A: ``make gds`` after the change ran the stage, which found 0
 register pins short of hold and 0 pins over their slew limit and copied
 the trimmed database; the final stage and the GDS ran again. The final
 odb, DEF and netlist are byte-identical (cmp) to the ones that passed the
-sign-off command at 86173c7, and the GDS differs from the one streamed before only in the
-dates of its library and structure records (a record-by-record
+sign-off command at 86173c7, and the GDS differs from the one streamed
+before only in the dates of its library and structure records (a record-by-record
 comparison: 196 date records, no other difference).
 
 ``signoff run signoff/fulmar_mudl_revb.toml -D build=build --record -j 7
